@@ -60,8 +60,11 @@ backend: finish backend-checks
 backend-checks: $(FLOW)/final.odb
 	$(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers.log 2>&1 || { tail -20 $(LOGS)/clock_layers.log; exit 1; }
 	grep -h "^clock layers" $(LOGS)/clock_layers.log
-	$(OPENROAD) scripts/clock_tree_report.tcl > $(LOGS)/clock_tree.log 2>&1 || { tail -20 $(LOGS)/clock_tree.log; exit 1; }
-	grep -h "^clock tree" $(LOGS)/clock_tree.log
+	for corner in slow fast; do \
+	  CORNER=$$corner REPORT=$(FLOW)/reports/clock_tree_$$corner.rpt $(OPENROAD) scripts/clock_tree_report.tcl \
+	    > $(LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock tree" $(LOGS)/clock_tree_$$corner.log || tail -5 $(LOGS)/clock_tree_$$corner.log; \
+	done; exit $${status:-0}
 	$(OPENROAD) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1 || { tail -20 $(LOGS)/vt_share.log; exit 1; }
 	grep -h "^vt share" $(LOGS)/vt_share.log
 	$(OPENROAD) scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -20 $(LOGS)/pin_order.log; exit 1; }

@@ -7,15 +7,7 @@ read_db build/flow/cts.odb
 
 # Corners
 # Hold is repaired at both corners in one session. The SRAMs have one typical view, which serves both.
-set fast_libs {}
-foreach flavour {LVT RVT SLVT} {
-  lappend fast_libs \
-    $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
-}
+set fast_libs $fast_cell_libs
 
 # OpenSTA keeps one library of a name, so the fast corner reads renamed run-time copies of the SRAM views.
 file mkdir build/flow/tmp

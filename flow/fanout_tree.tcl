@@ -3,8 +3,12 @@
 # whole Steiner tree of such a net after each buffer it inserts, which takes tens of minutes at
 # 8,000 loads, so the placed loads are grouped here, by tile and then in runs of max_fanout, and
 # repair_design only trims the rest. Buffers above the leaves are larger, for the longer wires.
+# repair_design leaves nets under case analysis alone, so the trees of scan_en and test_mode must
+# meet the slew limit unaided. They take branch_fanout, with tiles that double at each level, and
+# end in one buffer. Trees with tiles four times larger at each level left 67 test-net inputs at
+# 140 to 360 ps, on branches that spanned 160 um.
 
-proc build_fanout_tree {net_name tile_um max_fanout} {
+proc build_fanout_tree {net_name tile_um max_fanout {branch_fanout 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -20,7 +24,9 @@ proc build_fanout_tree {net_name tile_um max_fanout} {
   }
 
   set level 0
-  while {[llength $loads] > $max_fanout} {
+  set fanout $max_fanout
+  set growth [expr {$branch_fanout ? 2 : 4}]
+  while {[llength $loads] > ($branch_fanout ? 1 : $max_fanout)} {
     set tile [expr {round($tile_um * $dbu)}]
     set groups {}
     foreach iterm $loads {
@@ -35,13 +41,13 @@ proc build_fanout_tree {net_name tile_um max_fanout} {
     set buffers 0
     dict for {key members} $groups {
       set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
-      for {set first 0} {$first < [llength $members]} {incr first $max_fanout} {
+      for {set first 0} {$first < [llength $members]} {incr first $fanout} {
         set name ${net_name}_tree${level}_${key}_$first
         set branch [odb::dbNet_create $block $name]
         set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set x_sum 0
         set y_sum 0
-        set chunk [lrange $members $first [expr {$first + $max_fanout - 1}]]
+        set chunk [lrange $members $first [expr {$first + $fanout - 1}]]
         foreach member $chunk {
           lassign $member iterm x y
           $iterm connect $branch
@@ -61,7 +67,10 @@ proc build_fanout_tree {net_name tile_um max_fanout} {
     }
     puts "fanout tree: $net_name level $level, $buffers buffers for [llength $loads] loads"
     set loads $next
-    set tile_um [expr {$tile_um * 4}]
+    set tile_um [expr {$tile_um * $growth}]
+    if {$branch_fanout} {
+      set fanout $branch_fanout
+    }
     incr level
   }
 }

@@ -49,8 +49,8 @@ unset_dont_touch $test_nets
 
 source flow/scan_stitch.tcl
 source flow/fanout_tree.tcl
-build_fanout_tree scan_en_buffered 10.0 16
-build_fanout_tree test_mode_buffered 10.0 16
+build_fanout_tree scan_en_buffered 10.0 16 6
+build_fanout_tree test_mode_buffered 10.0 16 6
 
 # Other signal nets of more than 100 loads (resets, broadcast coefficients, selects) get the same
 # trees, because repair_design strings its buffers along such a net in one long chain.

@@ -22,12 +22,30 @@ foreach flavour {LVT RVT SLVT} {
 }
 lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
 
+# Fast corner (FF, 0.77 V, 0 C), cells only
+set fast_cell_libs {}
+foreach flavour {LVT RVT SLVT} {
+  lappend fast_cell_libs \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
+}
+
 # The same cells are barred as in synthesis, the scan flops aside
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 proc read_slow_corner {} {
   global slow_libs
   foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_fast_corner {} {
+  global fast_cell_libs lib_dir
+  foreach lib [concat $fast_cell_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib] {
     read_liberty $lib
   }
 }

@@ -1,4 +1,4 @@
-# Skew and insertion delay of clk at SS, func_aged, with the SRAM clock pins' offsets
+# Skew, insertion delay and clock transition of clk in func_aged at SS or FF, with the SRAM clock pins' offsets
 
 source flow/kit.tcl
 source flow/clock_nets.tcl
@@ -8,8 +8,18 @@ set database [expr {[info exists env(DATABASE)] ? $env(DATABASE) : "build/flow/f
 set report_file [expr {[info exists env(REPORT)] ? $env(REPORT) : "build/flow/reports/clock_tree.rpt"}]
 set max_transition [expr {[info exists env(MAX_CLOCK_TRANSITION)] ? $env(MAX_CLOCK_TRANSITION) : 60.0}]
 
+set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "slow"}]
+set corner_names {slow "SS (0.63 V, 100 C)" fast "FF (0.77 V, 0 C)"}
+if {![dict exists $corner_names $corner]} {
+  error "CORNER must be slow or fast, not $corner"
+}
+
 read_db $database
-read_slow_corner
+if {$corner eq "slow"} {
+  read_slow_corner
+} else {
+  read_fast_corner
+}
 set_estimate_rc
 
 # Parasitics
@@ -26,8 +36,8 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   file mkdir build/flow/tmp
-  write_spef build/flow/tmp/clock_tree.spef
-  read_spef build/flow/tmp/clock_tree.spef
+  write_spef build/flow/tmp/clock_tree_$corner.spef
+  read_spef build/flow/tmp/clock_tree_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -104,7 +114,7 @@ set late_spread [expr {[tcl::mathfunc::max {*}$flop_late] - [tcl::mathfunc::min 
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "database $database"
-puts $report "corner SS (0.63 V, 100 C), mode func_aged, clock clk, rising edge"
+puts $report "corner [dict get $corner_names $corner], mode func_aged, clock clk, rising edge"
 puts $report "parasitics [expr {$routed ? {extracted} : {estimated from placement}}]"
 puts $report ""
 puts $report [format "%-34s %8d" "flip-flops on clk" [llength $flop_late]]
@@ -143,6 +153,6 @@ close $report
 puts [read [open $report_file]]
 
 if {[llength $slow_edges] || [llength $unclocked]} {
-  error "clock tree: [llength $slow_edges] clock pins over [format %.0f $max_transition] ps, [llength $unclocked] without a clock"
+  error "clock tree ($corner): [llength $slow_edges] clock pins over [format %.0f $max_transition] ps, [llength $unclocked] without a clock"
 }
-puts [format "clock tree: insertion delay %.1f to %.1f ps, skew %.1f ps, PASS" $minimum $maximum $late_spread]
+puts [format "clock tree ($corner): insertion delay %.1f to %.1f ps, skew %.1f ps, PASS" $minimum $maximum $late_spread]

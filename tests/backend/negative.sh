@@ -32,9 +32,12 @@ DATABASE=$database $openroad tests/backend/unroute_clock.tcl > "$work/unroute_cl
 expect_refusal clock_layers "no routed wire" \
   DATABASE=$work/clock_unrouted.odb REPORT=$work/clock_layers.rpt $openroad scripts/clock_layers.tcl
 
-# A transition limit that no clock pin meets
-expect_refusal clock_tree "clock pins over 5 ps" \
-  DATABASE=$database MAX_CLOCK_TRANSITION=5 REPORT=$work/clock_tree.rpt $openroad scripts/clock_tree_report.tcl
+# A transition limit that no clock pin meets, at each corner
+for corner in slow fast; do
+  expect_refusal clock_tree_$corner "clock pins over 5 ps" \
+    DATABASE=$database CORNER=$corner MAX_CLOCK_TRANSITION=5 REPORT=$work/clock_tree_$corner.rpt \
+    $openroad scripts/clock_tree_report.tcl
+done
 
 # An SLVT limit below the design's share
 expect_refusal vt_share "over 1.0%" \
