@@ -250,7 +250,11 @@ A band with ``release`` set pulses the release of its first group when its last 
 Clocks and resets
 -----------------
 
-The tile has one clock input. ``clk`` runs the core at 1.0 GHz. ``clk_ctrl`` is made in ``pea_clock_reset`` by an ICG that passes every other ``clk`` pulse, enabled by the divide-by-two register ``ctrl_edge``. That register has no reset, so a core reset never stops the control clock. While the control domain is in reset it copies the inverse of ``ctrl_phase`` and so falls into the SoC's phase, and after the reset it toggles on its own. A cycle in which ``ctrl_phase`` and ``ctrl_edge`` disagree sets ``phase_error`` and changes nothing else. Because both clocks come from one source and ``clk_ctrl`` only loses pulses, every path between the two domains is an ordinary synchronous path of one ``clk`` period, and no crossing logic is needed. Events from the core to the control registers are held in a core register until the next control edge (``flag <= (flag & ~ctrl_edge) | event``), so each one is seen by exactly one control edge.
+The tile has one clock input. ``clk`` runs the core at 1.0 GHz. ``clk_ctrl`` is made in ``pea_clock_reset`` by an ICG that passes every other ``clk`` pulse, enabled by the divide-by-two register ``ctrl_edge``. The ``clk`` edge at the end of a cycle in which ``ctrl_edge`` is high is a control edge, and the SoC marks the same edge by driving ``ctrl_phase`` high in that cycle. ``ctrl_edge`` has no reset and keeps toggling through both resets, so the control clock runs at half rate whatever ``ctrl_phase`` does and a core reset never stops it.
+
+While the control domain is in reset, ``ctrl_phase`` is also registered on ``clk`` and compared with its value in the previous cycle. In a cycle where it has changed, ``ctrl_edge`` takes the inverse of ``ctrl_phase`` rather than of itself, which brings it into the SoC's phase. A realignment only ever holds ``ctrl_edge`` low for an extra cycle and never high for two, so control edges stay at least 2 ns apart. When ``ctrl_phase`` is static through the reset, nothing is realigned and ``clk_ctrl`` keeps running at half rate in a phase of its own. After the reset ``ctrl_edge`` runs free, and a cycle in which ``ctrl_phase`` and ``ctrl_edge`` disagree sets ``phase_error`` and changes nothing else.
+
+Because both clocks come from one source and ``clk_ctrl`` only loses pulses, every path between the two domains is an ordinary synchronous path of one ``clk`` period, and no crossing logic is needed. Events from the core to the control registers are held in a core register until the next control edge (``flag <= (flag & ~ctrl_edge) | event``), so each one is seen by exactly one control edge.
 
 ``rst_n`` and ``s_axi_aresetn`` are synchronized on ``clk`` by two-flop synchronizers. The control reset is then re-timed onto ``clk_ctrl`` so that it covers at least two control edges and ends at one. All registers reset synchronously, because the kit's scan flops have no asynchronous reset, and every clock gate's enable includes its domain's reset. The element array and the east band take the core reset one cycle late from registers of their own (one per element row, one in the drain and one in the match tree), because a single net from the synchronizer to every gate enable of the array and the east band missed timing by up to 79 ps at placement. Nothing in those units is observable within a cycle of a reset edge.
 

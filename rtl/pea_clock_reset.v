@@ -1,8 +1,8 @@
 // Control clock, reset synchronizers and test-mode bypasses
 // The control clock is clk passed by an ICG in every other cycle. The divide-by-two toggle behind the
-// ICG has no reset, so a core reset never stops the control clock. While the control domain is in
-// reset the toggle copies ctrl_phase from the SoC, and afterwards it runs free and any disagreement
-// with ctrl_phase is reported as a phase error.
+// ICG has no reset and runs free, so the control clock runs whatever ctrl_phase does. While the control
+// domain is in reset a transition of ctrl_phase realigns the toggle to it, and afterwards any
+// disagreement with ctrl_phase is reported as a phase error.
 module pea_clock_reset (
   input  wire clk,
   input  wire ctrl_phase,
@@ -35,19 +35,30 @@ module pea_clock_reset (
   wire ctrl_request = ~ctrl_rst_n_sync;
 
   // Divide-by-two toggle
-  // The toggle follows the port as soon as the synchronized request is seen, not only once ctrl_rst
-  // is set, because ctrl_rst is clocked by clk_ctrl and would otherwise wait for a clock that the
-  // toggle itself has to start.
+  // Only a transition of ctrl_phase realigns the toggle, so a port held static during reset leaves the
+  // control clock at half rate in a phase of its own. The request is used as soon as it is synchronized,
+  // not only once ctrl_rst is set, because ctrl_rst is clocked by clk_ctrl.
   reg ctrl_toggle;
+  reg ctrl_phase_q;
   reg ctrl_rst_q;
 
   wire divider_align = ctrl_request | ctrl_rst_q;
+  wire phase_moved = ctrl_phase ^ ctrl_phase_q;
 
   always @(posedge clk) begin
-    if (divider_align)
+    ctrl_phase_q <= ctrl_phase;
+  end
+
+  // A realignment can only hold the toggle low for a cycle, never high for two, so control edges stay
+  // at least 2 ns apart. Testing ctrl_toggle in an if also takes four-state simulation out of an
+  // unknown power-up value.
+  always @(posedge clk) begin
+    if (ctrl_toggle)
+      ctrl_toggle <= 1'b0;
+    else if (divider_align & phase_moved)
       ctrl_toggle <= ~ctrl_phase;
     else
-      ctrl_toggle <= ~ctrl_toggle;
+      ctrl_toggle <= 1'b1;
   end
 
   pea_clock_gate u_ctrl_gate (
