@@ -58,7 +58,7 @@ Units
 Strip addressing
 ----------------
 
-Strip pixel ``(x, y)`` lives in bank ``y mod 8`` at word ``64 * (y div 8) + (x div 8)``, byte ``x mod 8`` (bits ``8b+7:8b``). Row group ``g`` is words ``64g`` to ``64g + 63`` of every bank, so the loader writes a group as 8 rows of 64 words, one bank a row. Its ROI bit is bit ``x mod 64`` of word ``8y + (x div 64)`` of the ROI bank. The ROI words of group ``g`` are words ``64g`` to ``64g + 63`` of that bank. Each map fills exactly 256 words.
+Strip pixel ``(x, y)`` lives in bank ``y mod 8`` at word ``64 * (y div 8) + (x div 8)``, byte ``x mod 8`` (bits ``8b+7:8b``). Row group ``g`` is words ``64g`` to ``64g + 63`` of every bank, so the loader writes a group as 8 rows of 64 words, one bank a row. Its ROI bit is bit ``x mod 64`` of word ``8y + (x div 64)`` of the ROI bank. The ROI words of group ``g`` are words ``64g`` to ``64g + 63`` of that bank. Each map fills exactly 256 words. Every word index takes the column modulo 512, so a window or ROI stream that runs past the east edge reads the west end of the same rows and never another row group.
 
 For a window whose north-west pixel is ``(wx, wy)``, row ``r`` of the window lies in bank ``(wy + r) mod 8``, so the eight rows always use the eight banks once each, and the feed rotates the bank outputs by ``wy mod 8`` to put them in row order.
 
