@@ -234,6 +234,12 @@ module pea_tile_tb;
   int pix_accept_edge;
   int backpressure_edges;
 
+  // AXI outputs and irq belong to clk_ctrl, so they may change only at
+  // control edges
+  logic [41:0] axi_outputs;
+  logic [41:0] axi_outputs_last;
+  bit previous_edge_ctrl;
+
   // AXI master state seen by the monitor
   int write_phase;
   int read_phase;
@@ -292,12 +298,25 @@ module pea_tile_tb;
       fail("watchdog: the run did not finish");
     end
 
+    axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bvalid ? s_axi_bresp : 2'b00,
+                   s_axi_arready, s_axi_rvalid, s_axi_rvalid ? {s_axi_rresp, s_axi_rdata} : 34'd0, irq};
     if (checking) begin
       check_east();
       check_axi();
       check_resets();
+      check_control_clock();
     end
+    axi_outputs_last = axi_outputs;
+    previous_edge_ctrl = last_edge_ctrl;
   end
+
+  // A change seen at this edge was made at the previous one
+  task automatic check_control_clock();
+    if (axi_outputs !== axi_outputs_last && !previous_edge_ctrl) begin
+      fail($sformatf("AXI outputs or irq changed at a clk edge that is not a control edge (%h to %h)",
+                     axi_outputs_last, axi_outputs));
+    end
+  endtask
 
   task automatic check_east();
     bit in_cut;
@@ -671,6 +690,8 @@ module pea_tile_tb;
     hs_r = 0;
     hs_pix = 0;
     pix_accept_edge = 0;
+    axi_outputs_last = '0;
+    previous_edge_ctrl = 0;
     backpressure_edges = 0;
     write_phase = 0;
     read_phase = 0;
