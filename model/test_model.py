@@ -130,6 +130,20 @@ class Tiles(unittest.TestCase):
         self.assertEqual(lane(tile.beats[4], 0), 255 + 0)
         self.assertEqual(lane(tile.beats[0], 0), 3 + 4)
 
+    def test_roi_wrap_stays_in_row(self):
+        # anchor bits of the tile at 508 run on to x = 0 to 3 of the same row, never the next row
+        pixels = [[1] * pm.STRIP_WIDTH for _ in range(8)]
+        roi = [[y % 2] * pm.STRIP_WIDTH for y in range(8)]
+        for y in range(8):
+            roi[y][0:4] = [1 - y % 2] * 4
+        model = pm.TileModel(8)
+        for _ in range(4):
+            model.add_fill(pm.Fill(pixels, roi))
+        model.coefs = [1] * pm.COEF_COUNT
+        tile = model.run(pm.Descriptor(1, 1, mask_en=1, x0=508))[0]
+        self.assertEqual([tile.masked[0][c] for c in range(8)], [True] * 4 + [False] * 4)
+        self.assertEqual([tile.masked[1][c] for c in range(8)], [False] * 4 + [True] * 4)
+
     def test_all_masked(self):
         model = flat_model(8, 50, 3, roi=0)
         tile = model.run(pm.Descriptor(3, 3, mode=pm.SAD, mask_en=1, anchor_x=1, anchor_y=1))[0]
