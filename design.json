@@ -60,7 +60,8 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=phase",
-      "+test=stream"
+      "+test=stream",
+      "+test=column_wrap"
     ]
   },
   "spec": "doc/plan.rst",

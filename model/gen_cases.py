@@ -877,8 +877,42 @@ def build_stream(columns, seed):
     return sc
 
 
+def build_column_wrap(columns, seed):
+    sc = Scenario("column_wrap", columns, seed)
+    rng = sc.random
+
+    # ROI bits at both ends of every row alternate from row to row, so a read of the next
+    # row's word instead of the wrap to x = 0 flips every mask bit there
+    ends = list(range(8)) + list(range(pm.STRIP_WIDTH - 8, pm.STRIP_WIDTH))
+    for group in range(4):
+        fill = sc.random_fill(0.6)
+        for row in range(8):
+            for x in ends:
+                fill.roi[row][x] = (x + row) % 2
+        sc.fill(fill)
+    sc.load_coefs(random_coef_words(rng))
+
+    # Tiles at 504 and 510 read up to x = 515 and x = 521
+    sc.submit(Descriptor(5, 5, coef_base=40, shift=5, mode=MAC, mask_en=1, anchor_x=2, anchor_y=2,
+                         x0=492, g0=0, tiles=5, bands=2))
+    run_on(sc)
+    sc.submit(Descriptor(5, 5, coef_base=300, shift=3, mode=SAD, mask_en=1, anchor_x=2, anchor_y=2,
+                         x0=498, g0=3, tiles=4))
+    sc.submit(Descriptor(3, 3, coef_base=700, shift=1, mode=SAD, mask_en=1, anchor_x=1, anchor_y=1,
+                         x0=506, g0=1, tiles=3))
+    sc.submit(Descriptor(5, 5, coef_base=900, shift=6, mode=MAC, x0=510, g0=2, tiles=2))
+    sc.submit(Descriptor(16, 2, coef_base=960, shift=7, mode=MAC, mask_en=1, anchor_x=15, anchor_y=1,
+                         x0=500, g0=0, tiles=2))
+    sc.wait_done()
+    sc.note("east edge wraps")
+    return sc
+
+
+
+
+
 BUILDERS = [build_workload, build_match, build_kernels, build_axi, build_core_reset,
-            build_ctrl_reset, build_phase, build_stream]
+            build_ctrl_reset, build_phase, build_stream, build_column_wrap]
 
 
 def main():
