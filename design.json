@@ -61,7 +61,8 @@
       "+test=ctrl_reset",
       "+test=phase",
       "+test=stream",
-      "+test=column_wrap"
+      "+test=column_wrap",
+      "+test=roi_after_pixels"
     ]
   },
   "spec": "doc/plan.rst",

@@ -908,11 +908,61 @@ def build_column_wrap(columns, seed):
     return sc
 
 
+def build_roi_after_pixels(columns, seed):
+    sc = Scenario("roi_after_pixels", columns, seed)
+    rng = sc.random
+    first_pass = [sc.random_fill(0.5) for _ in range(4)]
+    for fill in first_pass:
+        sc.fill(fill)
+    sc.load_coefs(random_coef_words(rng))
+
+    # First pass over group 0 with its old ROI, then release it
+    sc.submit(Descriptor(3, 3, coef_base=64, shift=2, mode=MAC, mask_en=1, anchor_x=1, anchor_y=1,
+                         release=1, x0=0, g0=0, tiles=8))
+    run_on(sc)
+    sc.op(OP_WAIT_FILLS, comment="first pass accepted")
+    sc.wait_done()
+    sc.read(pm.REG_STATUS, status(flags=0b1110, filling=0), STATUS_FLAGS | STATUS_FILLING)
+
+    # Refill of group 0 with every ROI bit inverted, pixel words first
+    old_roi = first_pass[0].roi
+    refill = sc.random_fill()
+    refill.roi = [[1 - bit for bit in row] for row in old_roi]
+    refill.order = "pixels_first"
+    start, count, _, index = sc.fill(refill, send=False)
+
+    # Both masked descriptors are taken and wait for group 0
+    waiting = Descriptor(1, 1, coef_base=200, shift=0, mode=MAC, mask_en=1, x0=8, g0=0, tiles=10)
+    slot, first, _ = sc.submit(waiting)
+    sc.submit(Descriptor(5, 5, coef_base=400, shift=3, mode=SAD, mask_en=1, anchor_x=2, anchor_y=2,
+                         x0=4, g0=0, tiles=6))
+    sc.poll(pm.desc_address(slot, 3), 0, 1)
+
+    sc.send_fill((start, pm.PIXEL_WORDS, False, index))
+    sc.op(OP_WAIT_FILLS, comment="512 pixel words accepted")
+    sc.wait_cycles(100)
+    sc.read(pm.REG_STATUS, status(flags=0b1110, filling=0), STATUS_FLAGS | STATUS_FILLING)
+    sc.note("no flag at 512")
+
+    sc.send_fill((start + pm.PIXEL_WORDS, pm.ROI_WORDS, True, index))
+    sc.op(OP_WAIT_FILLS, comment="every ROI word but the last accepted")
+    sc.wait_cycles(100)
+    sc.read(pm.REG_STATUS, status(flags=0b1110, filling=0), STATUS_FLAGS | STATUS_FILLING)
+    sc.note("no flag at 575")
+
+    sc.op(OP_SEND_HELD, comment="send the last ROI word, latency from its edge")
+    latency = pm.band_latency(waiting, columns)
+    sc.op(OP_BAND_LATENCY, first, latency, comment=f"tile {first} leaves {latency} cycles after the last ROI word")
+    sc.wait_done()
+    sc.read(pm.REG_STATUS, status(flags=0b1111, filling=1), STATUS_FLAGS | STATUS_FILLING)
+    sc.note("new mask used")
+    return sc
+
 
 
 
 BUILDERS = [build_workload, build_match, build_kernels, build_axi, build_core_reset,
-            build_ctrl_reset, build_phase, build_stream, build_column_wrap]
+            build_ctrl_reset, build_phase, build_stream, build_column_wrap, build_roi_after_pixels]
 
 
 def main():
