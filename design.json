@@ -62,7 +62,8 @@
       "+test=phase",
       "+test=stream",
       "+test=column_wrap",
-      "+test=roi_after_pixels"
+      "+test=roi_after_pixels",
+      "+test=descriptor_handover"
     ]
   },
   "spec": "doc/plan.rst",

@@ -959,10 +959,50 @@ def build_roi_after_pixels(columns, seed):
     return sc
 
 
+def build_descriptor_handover(columns, seed):
+    sc = Scenario("descriptor_handover", columns, seed)
+    standard_start(sc, roi_density=0.5)
+    sc.write(pm.REG_IRQ_ENABLE, pm.IRQ_DONE)
+
+    # A ends with done while B, masked differently, is already running
+    _, _, last_a = sc.submit(Descriptor(5, 5, coef_base=100, shift=4, mode=MAC, mask_en=1, anchor_x=2,
+                                        anchor_y=2, last=1, x0=0, g0=0, tiles=6))
+    _, _, last_b = sc.submit(Descriptor(3, 3, coef_base=500, shift=8, mode=SAD, mask_en=1,
+                                        x0=40, g0=1, tiles=12))
+    run_on(sc)
+    sc.wait_tiles(last_a + 1)
+    sc.poll(pm.REG_IRQ_STATUS, pm.IRQ_DONE, pm.IRQ_DONE, timeout=20)
+    sc.check_irq(1)
+    during_b = sc.mark()
+    sc.op(OP_CHECK_BEFORE, during_b, last_b, 0, comment="done was seen while B still ran")
+    sc.wait_done()
+    sc.read(pm.REG_IRQ_STATUS, pm.IRQ_DONE)
+    sc.write(pm.REG_IRQ_STATUS, pm.IRQ_DONE)
+    sc.check_irq(0)
+    sc.note("done of A")
+
+    # C ends without done and unmasked D starts on its heels
+    _, _, last_c = sc.submit(Descriptor(5, 5, coef_base=600, shift=8, mode=SAD, mask_en=1, anchor_x=4,
+                                        anchor_y=4, x0=100, g0=2, tiles=4))
+    _, _, last_d = sc.submit(Descriptor(1, 1, coef_base=900, shift=4, mode=MAC, last=1,
+                                        x0=200, g0=3, tiles=40))
+    sc.wait_tiles(last_c + 1)
+    sc.read(pm.REG_IRQ_STATUS, 0)
+    sc.check_irq(0)
+    during_d = sc.mark()
+    sc.op(OP_CHECK_BEFORE, during_d, last_d, 0, comment="no done was seen while D still ran")
+    sc.wait_done()
+    sc.poll(pm.REG_IRQ_STATUS, pm.IRQ_DONE, pm.IRQ_DONE, timeout=20)
+    sc.check_irq(1)
+    sc.write(pm.REG_IRQ_STATUS, pm.IRQ_DONE)
+    sc.note("done of D")
+    return sc
+
 
 
 BUILDERS = [build_workload, build_match, build_kernels, build_axi, build_core_reset,
-            build_ctrl_reset, build_phase, build_stream, build_column_wrap, build_roi_after_pixels]
+            build_ctrl_reset, build_phase, build_stream, build_column_wrap, build_roi_after_pixels,
+            build_descriptor_handover]
 
 
 def main():
