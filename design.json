@@ -63,7 +63,8 @@
       "+test=stream",
       "+test=column_wrap",
       "+test=roi_after_pixels",
-      "+test=descriptor_handover"
+      "+test=descriptor_handover",
+      "+test=phase_static"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,6 +44,8 @@ OP_WRITE_END = 0x1C
 OP_READ_BEGIN = 0x1D
 OP_READ_END = 0x1E
 OP_BAND_LATENCY = 0x1F
+OP_PHASE_HOLD = 0x20
+OP_PHASE_RESUME = 0x21
 
 ORDER_TOGETHER = 0
 ORDER_ADDRESS_FIRST = 1
@@ -999,10 +1001,67 @@ def build_descriptor_handover(columns, seed):
     return sc
 
 
+def build_phase_static(columns, seed):
+    sc = Scenario("phase_static", columns, seed)
+    values = [0x00ABC123, 0x003FE5A1, 0x5A]
+
+    def dirty():
+        sc.write(pm.REG_CTRL, 1)
+        sc.write(pm.REG_IRQ_ENABLE, pm.IRQ_PHASE_ERROR | pm.IRQ_LOAD_ERROR)
+        for word, value in enumerate(values):
+            sc.write(pm.desc_address(2, word), value)
+        sc.read(pm.desc_address(2, 1), values[1])
+
+    def reset_values():
+        sc.read(pm.REG_CTRL, 0)
+        sc.read(pm.REG_IRQ_ENABLE, 0)
+        for word in range(4):
+            sc.read(pm.desc_address(2, word), 0)
+        sc.check_irq(0)
+
+    # ctrl_phase stuck low, then stuck high, through a whole control reset
+    for level in (0, 1):
+        dirty()
+        sc.op(OP_PHASE_HOLD, level, comment=f"ctrl_phase held {'high' if level else 'low'}")
+        sc.wait_cycles(6)
+        sc.op(OP_CTRL_RESET_ASSERT, comment="control reset with ctrl_phase static")
+        sc.wait_cycles(16)
+        sc.op(OP_CTRL_RESET_RELEASE, comment="control reset released")
+        reset_values()
+        sc.write(pm.desc_address(3, 1), values[1], order=ORDER_DATA_FIRST)
+        sc.read(pm.desc_address(3, 1), values[1])
+        sc.read(pm.REG_IRQ_STATUS, pm.IRQ_PHASE_ERROR, pm.IRQ_PHASE_ERROR)
+        sc.op(OP_PHASE_RESUME, 0, comment="ctrl_phase toggles again, same phase")
+        sc.wait_cycles(8)
+        sc.write(pm.REG_IRQ_STATUS, ALL)
+        sc.read(pm.REG_IRQ_STATUS, 0)
+        sc.write(pm.desc_address(3, 1), 0)
+        sc.note(f"held {'high' if level else 'low'}")
+
+    # A held phase that resumes one cycle later realigns clk_ctrl during the reset
+    for level in (1, 0):
+        dirty()
+        sc.op(OP_CTRL_RESET_ASSERT, comment="control reset")
+        sc.wait_cycles(4)
+        sc.op(OP_PHASE_HOLD, level, comment=f"ctrl_phase held {'high' if level else 'low'}")
+        sc.wait_cycles(5)
+        sc.op(OP_PHASE_RESUME, 1, comment="ctrl_phase toggles again, one cycle later")
+        sc.wait_cycles(10)
+        sc.op(OP_CTRL_RESET_RELEASE, comment="control reset released")
+        reset_values()
+        sc.read(pm.REG_IRQ_STATUS, 0)
+        sc.write(pm.REG_IRQ_ENABLE, pm.IRQ_PHASE_ERROR, order=ORDER_ADDRESS_FIRST)
+        sc.read(pm.REG_IRQ_ENABLE, pm.IRQ_PHASE_ERROR)
+        sc.read(pm.REG_IRQ_STATUS, 0)
+        sc.check_irq(0)
+        sc.write(pm.REG_IRQ_ENABLE, 0)
+        sc.note(f"realigned {'high' if level else 'low'}")
+    return sc
+
 
 BUILDERS = [build_workload, build_match, build_kernels, build_axi, build_core_reset,
             build_ctrl_reset, build_phase, build_stream, build_column_wrap, build_roi_after_pixels,
-            build_descriptor_handover]
+            build_descriptor_handover, build_phase_static]
 
 
 def main():

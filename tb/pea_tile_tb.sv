@@ -37,6 +37,8 @@ module pea_tile_tb;
   localparam int OP_READ_BEGIN = 'h1D;
   localparam int OP_READ_END = 'h1E;
   localparam int OP_BAND_LATENCY = 'h1F;
+  localparam int OP_PHASE_HOLD = 'h20;
+  localparam int OP_PHASE_RESUME = 'h21;
 
   localparam int ORDER_ADDRESS_FIRST = 1;
   localparam int ORDER_DATA_FIRST = 2;
@@ -173,13 +175,17 @@ module pea_tile_tb;
   //
   // phase_nominal is the bench's own copy of the control clock: high in a
   // cycle that ends with a control edge. ctrl_phase is driven from it, with
-  // a glitch or a shift where a script asks for one.
+  // a glitch or a shift where a script asks for one. While ctrl_phase is
+  // held static, phase_nominal keeps toggling, because the tile's control
+  // clock must run on in the phase it had.
 
   logic phase_nominal;
   logic phase_glitch;
   bit shift_request;
   int glitch_delay;
   int glitch_kind;
+  bit phase_held;
+  logic phase_held_level;
 
   initial begin
     clk = 1'b0;
@@ -198,6 +204,8 @@ module pea_tile_tb;
     shift_request = 0;
     glitch_delay = -1;
     glitch_kind = 0;
+    phase_held = 0;
+    phase_held_level = 1'b0;
     ctrl_phase = 1'b0;
     forever begin
       @(negedge clk);
@@ -213,7 +221,7 @@ module pea_tile_tb;
         phase_glitch = 1'b1;
         glitch_delay = -1;
       end
-      ctrl_phase = phase_nominal ^ phase_glitch;
+      ctrl_phase = phase_held ? phase_held_level : phase_nominal ^ phase_glitch;
     end
   end
 
@@ -966,6 +974,18 @@ module pea_tile_tb;
 
         OP_PHASE_SHIFT: begin
           shift_request = 1;
+        end
+
+        OP_PHASE_HOLD: begin
+          phase_held_level = a[0];
+          phase_held = 1;
+        end
+
+        // A resume with a shift makes the first transitions that the tile sees
+        // those of the new phase
+        OP_PHASE_RESUME: begin
+          shift_request = a[0];
+          phase_held = 0;
         end
 
         OP_GAPS: begin
