@@ -60,7 +60,11 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=phase",
-      "+test=stream"
+      "+test=stream",
+      "+test=column_wrap",
+      "+test=roi_after_pixels",
+      "+test=descriptor_handover",
+      "+test=phase_static"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,6 +44,8 @@ OP_WRITE_END = 0x1C
 OP_READ_BEGIN = 0x1D
 OP_READ_END = 0x1E
 OP_BAND_LATENCY = 0x1F
+OP_PHASE_HOLD = 0x20
+OP_PHASE_RESUME = 0x21
 
 ORDER_TOGETHER = 0
 ORDER_ADDRESS_FIRST = 1
@@ -877,8 +879,189 @@ def build_stream(columns, seed):
     return sc
 
 
+def build_column_wrap(columns, seed):
+    sc = Scenario("column_wrap", columns, seed)
+    rng = sc.random
+
+    # ROI bits at both ends of every row alternate from row to row, so a read of the next
+    # row's word instead of the wrap to x = 0 flips every mask bit there
+    ends = list(range(8)) + list(range(pm.STRIP_WIDTH - 8, pm.STRIP_WIDTH))
+    for group in range(4):
+        fill = sc.random_fill(0.6)
+        for row in range(8):
+            for x in ends:
+                fill.roi[row][x] = (x + row) % 2
+        sc.fill(fill)
+    sc.load_coefs(random_coef_words(rng))
+
+    # Tiles at 504 and 510 read up to x = 515 and x = 521
+    sc.submit(Descriptor(5, 5, coef_base=40, shift=5, mode=MAC, mask_en=1, anchor_x=2, anchor_y=2,
+                         x0=492, g0=0, tiles=5, bands=2))
+    run_on(sc)
+    sc.submit(Descriptor(5, 5, coef_base=300, shift=3, mode=SAD, mask_en=1, anchor_x=2, anchor_y=2,
+                         x0=498, g0=3, tiles=4))
+    sc.submit(Descriptor(3, 3, coef_base=700, shift=1, mode=SAD, mask_en=1, anchor_x=1, anchor_y=1,
+                         x0=506, g0=1, tiles=3))
+    sc.submit(Descriptor(5, 5, coef_base=900, shift=6, mode=MAC, x0=510, g0=2, tiles=2))
+    sc.submit(Descriptor(16, 2, coef_base=960, shift=7, mode=MAC, mask_en=1, anchor_x=15, anchor_y=1,
+                         x0=500, g0=0, tiles=2))
+    sc.wait_done()
+    sc.note("east edge wraps")
+    return sc
+
+
+def build_roi_after_pixels(columns, seed):
+    sc = Scenario("roi_after_pixels", columns, seed)
+    rng = sc.random
+    first_pass = [sc.random_fill(0.5) for _ in range(4)]
+    for fill in first_pass:
+        sc.fill(fill)
+    sc.load_coefs(random_coef_words(rng))
+
+    # First pass over group 0 with its old ROI, then release it
+    sc.submit(Descriptor(3, 3, coef_base=64, shift=2, mode=MAC, mask_en=1, anchor_x=1, anchor_y=1,
+                         release=1, x0=0, g0=0, tiles=8))
+    run_on(sc)
+    sc.op(OP_WAIT_FILLS, comment="first pass accepted")
+    sc.wait_done()
+    sc.read(pm.REG_STATUS, status(flags=0b1110, filling=0), STATUS_FLAGS | STATUS_FILLING)
+
+    # Refill of group 0 with every ROI bit inverted, pixel words first
+    old_roi = first_pass[0].roi
+    refill = sc.random_fill()
+    refill.roi = [[1 - bit for bit in row] for row in old_roi]
+    refill.order = "pixels_first"
+    start, count, _, index = sc.fill(refill, send=False)
+
+    # Both masked descriptors are taken and wait for group 0
+    waiting = Descriptor(1, 1, coef_base=200, shift=0, mode=MAC, mask_en=1, x0=8, g0=0, tiles=10)
+    slot, first, _ = sc.submit(waiting)
+    sc.submit(Descriptor(5, 5, coef_base=400, shift=3, mode=SAD, mask_en=1, anchor_x=2, anchor_y=2,
+                         x0=4, g0=0, tiles=6))
+    sc.poll(pm.desc_address(slot, 3), 0, 1)
+
+    sc.send_fill((start, pm.PIXEL_WORDS, False, index))
+    sc.op(OP_WAIT_FILLS, comment="512 pixel words accepted")
+    sc.wait_cycles(100)
+    sc.read(pm.REG_STATUS, status(flags=0b1110, filling=0), STATUS_FLAGS | STATUS_FILLING)
+    sc.note("no flag at 512")
+
+    sc.send_fill((start + pm.PIXEL_WORDS, pm.ROI_WORDS, True, index))
+    sc.op(OP_WAIT_FILLS, comment="every ROI word but the last accepted")
+    sc.wait_cycles(100)
+    sc.read(pm.REG_STATUS, status(flags=0b1110, filling=0), STATUS_FLAGS | STATUS_FILLING)
+    sc.note("no flag at 575")
+
+    sc.op(OP_SEND_HELD, comment="send the last ROI word, latency from its edge")
+    latency = pm.band_latency(waiting, columns)
+    sc.op(OP_BAND_LATENCY, first, latency, comment=f"tile {first} leaves {latency} cycles after the last ROI word")
+    sc.wait_done()
+    sc.read(pm.REG_STATUS, status(flags=0b1111, filling=1), STATUS_FLAGS | STATUS_FILLING)
+    sc.note("new mask used")
+    return sc
+
+
+def build_descriptor_handover(columns, seed):
+    sc = Scenario("descriptor_handover", columns, seed)
+    standard_start(sc, roi_density=0.5)
+    sc.write(pm.REG_IRQ_ENABLE, pm.IRQ_DONE)
+
+    # A ends with done while B, masked differently, is already running
+    _, _, last_a = sc.submit(Descriptor(5, 5, coef_base=100, shift=4, mode=MAC, mask_en=1, anchor_x=2,
+                                        anchor_y=2, last=1, x0=0, g0=0, tiles=6))
+    _, _, last_b = sc.submit(Descriptor(3, 3, coef_base=500, shift=8, mode=SAD, mask_en=1,
+                                        x0=40, g0=1, tiles=12))
+    run_on(sc)
+    sc.wait_tiles(last_a + 1)
+    sc.poll(pm.REG_IRQ_STATUS, pm.IRQ_DONE, pm.IRQ_DONE, timeout=20)
+    sc.check_irq(1)
+    during_b = sc.mark()
+    sc.op(OP_CHECK_BEFORE, during_b, last_b, 0, comment="done was seen while B still ran")
+    sc.wait_done()
+    sc.read(pm.REG_IRQ_STATUS, pm.IRQ_DONE)
+    sc.write(pm.REG_IRQ_STATUS, pm.IRQ_DONE)
+    sc.check_irq(0)
+    sc.note("done of A")
+
+    # C ends without done and unmasked D starts on its heels
+    _, _, last_c = sc.submit(Descriptor(5, 5, coef_base=600, shift=8, mode=SAD, mask_en=1, anchor_x=4,
+                                        anchor_y=4, x0=100, g0=2, tiles=4))
+    _, _, last_d = sc.submit(Descriptor(1, 1, coef_base=900, shift=4, mode=MAC, last=1,
+                                        x0=200, g0=3, tiles=40))
+    sc.wait_tiles(last_c + 1)
+    sc.read(pm.REG_IRQ_STATUS, 0)
+    sc.check_irq(0)
+    during_d = sc.mark()
+    sc.op(OP_CHECK_BEFORE, during_d, last_d, 0, comment="no done was seen while D still ran")
+    sc.wait_done()
+    sc.poll(pm.REG_IRQ_STATUS, pm.IRQ_DONE, pm.IRQ_DONE, timeout=20)
+    sc.check_irq(1)
+    sc.write(pm.REG_IRQ_STATUS, pm.IRQ_DONE)
+    sc.note("done of D")
+    return sc
+
+
+def build_phase_static(columns, seed):
+    sc = Scenario("phase_static", columns, seed)
+    values = [0x00ABC123, 0x003FE5A1, 0x5A]
+
+    def dirty():
+        sc.write(pm.REG_CTRL, 1)
+        sc.write(pm.REG_IRQ_ENABLE, pm.IRQ_PHASE_ERROR | pm.IRQ_LOAD_ERROR)
+        for word, value in enumerate(values):
+            sc.write(pm.desc_address(2, word), value)
+        sc.read(pm.desc_address(2, 1), values[1])
+
+    def reset_values():
+        sc.read(pm.REG_CTRL, 0)
+        sc.read(pm.REG_IRQ_ENABLE, 0)
+        for word in range(4):
+            sc.read(pm.desc_address(2, word), 0)
+        sc.check_irq(0)
+
+    # ctrl_phase stuck low, then stuck high, through a whole control reset
+    for level in (0, 1):
+        dirty()
+        sc.op(OP_PHASE_HOLD, level, comment=f"ctrl_phase held {'high' if level else 'low'}")
+        sc.wait_cycles(6)
+        sc.op(OP_CTRL_RESET_ASSERT, comment="control reset with ctrl_phase static")
+        sc.wait_cycles(16)
+        sc.op(OP_CTRL_RESET_RELEASE, comment="control reset released")
+        reset_values()
+        sc.write(pm.desc_address(3, 1), values[1], order=ORDER_DATA_FIRST)
+        sc.read(pm.desc_address(3, 1), values[1])
+        sc.read(pm.REG_IRQ_STATUS, pm.IRQ_PHASE_ERROR, pm.IRQ_PHASE_ERROR)
+        sc.op(OP_PHASE_RESUME, 0, comment="ctrl_phase toggles again, same phase")
+        sc.wait_cycles(8)
+        sc.write(pm.REG_IRQ_STATUS, ALL)
+        sc.read(pm.REG_IRQ_STATUS, 0)
+        sc.write(pm.desc_address(3, 1), 0)
+        sc.note(f"held {'high' if level else 'low'}")
+
+    # A held phase that resumes one cycle later realigns clk_ctrl during the reset
+    for level in (1, 0):
+        dirty()
+        sc.op(OP_CTRL_RESET_ASSERT, comment="control reset")
+        sc.wait_cycles(4)
+        sc.op(OP_PHASE_HOLD, level, comment=f"ctrl_phase held {'high' if level else 'low'}")
+        sc.wait_cycles(5)
+        sc.op(OP_PHASE_RESUME, 1, comment="ctrl_phase toggles again, one cycle later")
+        sc.wait_cycles(10)
+        sc.op(OP_CTRL_RESET_RELEASE, comment="control reset released")
+        reset_values()
+        sc.read(pm.REG_IRQ_STATUS, 0)
+        sc.write(pm.REG_IRQ_ENABLE, pm.IRQ_PHASE_ERROR, order=ORDER_ADDRESS_FIRST)
+        sc.read(pm.REG_IRQ_ENABLE, pm.IRQ_PHASE_ERROR)
+        sc.read(pm.REG_IRQ_STATUS, 0)
+        sc.check_irq(0)
+        sc.write(pm.REG_IRQ_ENABLE, 0)
+        sc.note(f"realigned {'high' if level else 'low'}")
+    return sc
+
+
 BUILDERS = [build_workload, build_match, build_kernels, build_axi, build_core_reset,
-            build_ctrl_reset, build_phase, build_stream]
+            build_ctrl_reset, build_phase, build_stream, build_column_wrap, build_roi_after_pixels,
+            build_descriptor_handover, build_phase_static]
 
 
 def main():
