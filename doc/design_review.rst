@@ -19,7 +19,7 @@ Serious findings
      - A 5x5 descriptor with shift 8 is followed by a 3x3 one with shift 0. The coefficient pipeline is five deep, so the second starts before the first's last accumulate, and the first's beats leave with the second's shift (a flat patch of 100 comes out as 25,600), its mask and, for the last products, its mode.
      - Serious
      - Mode and the first and last flags travel down the coefficient pipeline with each address. At E + 1 the drain latches each tile's shift, mode and mask, and the ROI fetch builds the next mask in a second buffer.
-     - Bench run ``kernels`` (back-to-back descriptors that differ in mode, shift and mask)
+     - Bench runs ``kernels`` (back-to-back descriptors that differ in mode, shift and mask) and ``descriptor_handover`` (a queued descriptor with another shift, mask and done setting behind each kernel's last tile)
    * - DR-2
      - With the strip handed over in 16-row halves, a 5x5 band at row 24 needs rows 32 to 35 before half 0 can be refilled, so the loader needs 62% of the cycles and the array idles about 1,860 cycles in every 128 tiles. Without a wait, a tile reads rows that the loader is writing.
      - Serious
@@ -38,7 +38,7 @@ Serious findings
    * - DR-5
      - With the divider on the core reset, ``clk_ctrl`` stops while ``rst_n`` is low and an AXI read stalls. If the SoC holds ``ctrl_phase`` low during its own reset, the control domain never sees an edge. If ``ctrl_phase`` is high two cycles running, two control edges come 1 ns apart and a held ``awvalid`` is taken twice.
      - Serious
-     - A divide-by-two toggle with no reset follows ``ctrl_phase`` only during the control reset and runs free afterwards. A sticky ``phase_error`` records a later disagreement. Both resets are synchronized on ``clk`` and the control reset is stretched over at least two control edges.
+     - A divide-by-two toggle with no reset runs free and is realigned to ``ctrl_phase`` only during the control reset (see DR-15). A sticky ``phase_error`` records a later disagreement. Both resets are synchronized on ``clk`` and the control reset is stretched over at least two control edges.
      - Bench runs ``core_reset`` (core reset alone during AXI traffic and a kernel), ``ctrl_reset`` (control reset alone during a kernel) and ``phase`` (``ctrl_phase`` glitches during AXI traffic)
    * - DR-6
      - The next descriptor takes several AXI writes. If the current one ends between them, the sequencer starts a mix of new and old words, for example a 16x16 SAD with a 5x5 filter's coefficient base.
@@ -60,6 +60,12 @@ Serious findings
      - Serious
      - Power and IR drop are judged at SS, and the locked limits set that corner.
      - Sign-off ``ir`` check at SS with feed points at the modeled bump sites
+
+   * - DR-15
+     - The SoC holds ``ctrl_phase`` static while ``s_axi_aresetn`` is low. A toggle that copies ``ctrl_phase`` during the reset is then static too. Held one way, ``clk_ctrl`` has no edges and the synchronous control reset never acts. Held the other way, ``clk_ctrl`` runs at 1 GHz through logic timed for 2 ns.
+     - Serious
+     - The toggle inverts in every cycle, in reset too. During the control reset only a detected transition of ``ctrl_phase`` realigns it, and a realignment can hold it low for one cycle but never high for two.
+     - Bench run ``phase_static`` (``ctrl_phase`` held low, then high, through a control reset, then moved inside one), which failed before the fix. Every run checks that AXI outputs and ``irq`` change only after a control edge.
 
 Minor findings
 --------------
@@ -98,3 +104,8 @@ Minor findings
      - Minor
      - Gates serve one element's register group or about 24 flops and use ICGx5. The root buffer sits at the ``clk`` pin.
      - Clock slew at sign-off (``clocks`` check) after the tree is built
+   * - DR-16
+     - The 60 ps clock transition limit was measured at SS only. Sign-off's slew limit is 100 ps, so a clock net at 55 ps at SS and 65 ps at FF, or the reverse at another net, passes every listed check.
+     - Minor
+     - The project's clock-tree report measures the transition at every clock pin at SS and at FF on extracted parasitics and fails above 60 ps.
+     - ``make backend-checks`` (clock-tree report at each corner) and its negative test at each corner

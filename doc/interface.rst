@@ -330,7 +330,9 @@ Clocks and resets
 
 ``clk_ctrl`` is ``clk`` gated on every other cycle. Its rising edges fall on the ``clk`` edges that end the cycles in which ``ctrl_phase`` is high, so ``ctrl_phase`` high in a cycle marks the ``clk`` edge at the end of that cycle. The SoC keeps ``ctrl_phase`` toggling in every cycle except during a phase change, which it makes only with ``s_axi_aresetn`` low.
 
-The tile's divider toggles in every cycle, during either reset too, so ``clk_ctrl`` always runs and never runs faster than half the rate of ``clk``. While the control domain is in reset, a transition of ``ctrl_phase`` realigns the divider to it. With ``ctrl_phase`` toggling again after a phase change, the divider is in phase within two ``clk`` cycles of the first transition, and it may skip one control edge on the way. A ``ctrl_phase`` that stays static through the reset leaves ``clk_ctrl`` at half rate in a phase of its own. After the reset the divider toggles freely, and ``phase_error`` is set if ``ctrl_phase`` ever disagrees with it. A disagreement does not move the control clock, so AXI transfers go on undisturbed.
+The tile's divider toggles in every cycle, during either reset too, so ``clk_ctrl`` always runs and never runs faster than half the rate of ``clk``. While the control domain is in reset, a transition of ``ctrl_phase`` realigns the divider to it. With ``ctrl_phase`` toggling again after a phase change, the divider is in phase within two ``clk`` cycles of the first transition, and it may skip one control edge on the way. A ``ctrl_phase`` that stays static through the reset leaves ``clk_ctrl`` at half rate in a phase of its own. After the reset the divider toggles freely, and ``phase_error`` is set if ``ctrl_phase`` ever disagrees with it. A disagreement does not move the control clock, so AXI transfers go on undisturbed. Disagreements during the control reset are not recorded, so ``IRQ_STATUS`` reads 0 after a reset that realigned the divider. A reset that ends with ``ctrl_phase`` still static sets ``phase_error`` in the first cycle in which the two disagree.
+
+Every AXI output and ``irq`` changes only at a control edge. ``bresp``, ``rresp`` and ``rdata`` are defined only while their valid is high.
 
 Both resets are asynchronous at the port, synchronized to ``clk`` inside the tile, and act synchronously. ``clk`` must run during a reset, which must last at least 8 ``clk`` cycles.
 
@@ -348,7 +350,7 @@ Both resets are asynchronous at the port, synchronized to ``clk`` inside the til
      - AXI slave, ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the descriptor table (all words zero) and the posted coefficient buffer (a write still in it is dropped).
      - No AXI channel accepts a transfer or gives a response. The core finishes the running descriptor and the one already copied behind it, including their result beats, and then idles because ``run`` is clear. ``clk_ctrl`` keeps running at half rate, and a transition of ``ctrl_phase`` realigns it.
 
-The synchronizers add a fixed delay. In the table, edge 0 is the first rising edge of ``clk`` at which the reset port is seen at its new level, and a control edge is a ``clk`` edge that ends a cycle with ``ctrl_phase`` high (``ctrl_phase`` toggling, with the divider in phase).
+The synchronizers add a fixed delay. In the table, edge 0 is the first rising edge of ``clk`` at which the reset port is seen at its new level, and a control edge is a ``clk`` edge that ends a cycle with ``ctrl_phase`` high (``ctrl_phase`` toggling, with the divider in phase). While ``ctrl_phase`` is static, the control edges are those of the free-running divider, and the table counts them.
 
 .. list-table:: Reset timing at the ports
    :header-rows: 1
