@@ -3,7 +3,7 @@
 
 STAGE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/backend_times.log
 
-.PHONY: cts cts_repair global_route route finish backend backend-checks backend-negative backend-images
+.PHONY: cts cts_repair global_route route eco finish backend backend-checks backend-negative backend-images
 
 # Clock tree
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
@@ -44,8 +44,18 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 
 route: $(FLOW)/route.odb
 
+# Timing ECO on the routed database
+$(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/eco.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
+	$(checksum)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.sum
+	$(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	grep -h "^routed:\|^after eco:\|^eco" $(LOGS)/eco.log
+
+eco: $(FLOW)/eco.odb
+
 # Fill, final database, netlist and GDS
-$(FLOW)/finish.sum: $(FLOW)/route.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl FORCE
+$(FLOW)/finish.sum: $(FLOW)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.gds &: $(FLOW)/finish.sum

@@ -7,28 +7,7 @@ read_db build/flow/cts.odb
 
 # Corners
 # Hold is repaired at both corners in one session. The SRAMs have one typical view, which serves both.
-set fast_libs $fast_cell_libs
-
-# OpenSTA keeps one library of a name, so the fast corner reads renamed run-time copies of the SRAM views.
-file mkdir build/flow/tmp
-foreach macro {fakeram_256x64 fakeram7_256x32} {
-  set input [open $lib_dir/$macro.lib]
-  set text [read $input]
-  close $input
-  set copy build/flow/tmp/${macro}_fast.lib
-  set output [open $copy w]
-  puts -nonewline $output [regsub "library\\s*\\(\\s*$macro\\s*\\)" $text "library (${macro}_fast)"]
-  close $output
-  lappend fast_libs $copy
-}
-
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_two_corners
 set_dont_use $dont_use_cells
 set_estimate_rc
 estimate_parasitics -placement
@@ -50,7 +29,8 @@ proc report_corner_slacks {stage} {
 report_corner_slacks "after tree"
 
 # Setup
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Global routing read 25 to 40 ps worse than this estimate, and it repairs nothing itself.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 report_corner_slacks "after setup repair"
 
 # Hold, fresh and aged, at SS and FF

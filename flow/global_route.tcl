@@ -14,11 +14,22 @@ read_constraints constraints/func_aged.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Cell padding
+# Most of the first detailed-routing pass's markers were M2 end-of-line keep-outs between the pins
+# of abutting cells. One site of padding each side cut the markers of the pass's first 40% by a
+# quarter in a trial, and setup at global route read 10 ps better.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Layers
 # Signals use M2 to M7 (M1 only for pin access) and M8 and M9 carry power alone. Clock nets above
 # the leaf level stay on M5 to M7. The router tells them from leaf nets by their register pins.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 
 # Clock wires above the leaf level
 # Double spacing at the minimum width. Wider wires break the technology's RECTONLY rule on M5 to M7
@@ -51,9 +62,10 @@ set overflow_lines [congested_edges build/flow/reports/congestion.rpt]
 puts "global route: $overflow_lines congested edges"
 
 # Timing on the routed estimate
-# Routed wires read slower than the placement estimate, mostly on the reset fan-out into the clock
-# gates' enables, whose clock arrives early. What the estimate shows is repaired here, and the
-# changed nets are routed again.
+# There is no repair here. With M2 and M3 reserved as above, the incremental global route after a
+# repair stops with GRT-0228 (an edge usage of 65534, an underflow), also with the clock-tree cells
+# held in place, and a second full route after the repair read 100 ps worse than the first. What
+# the estimate shows is left to the ECO on extracted wires.
 proc report_routed_timing {stage} {
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -64,18 +76,6 @@ proc report_routed_timing {stage} {
 }
 estimate_parasitics -global_routing
 set setup_wns [report_routed_timing "global route"]
-if {$setup_wns < 10.0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
-  incr overflow_lines [congested_edges build/flow/reports/congestion_repair.rpt]
-  puts "global route after repair: $overflow_lines congested edges"
-  global_connect
-  estimate_parasitics -global_routing
-  set setup_wns [report_routed_timing "global route after repair"]
-}
 report_placed_timing build/flow/reports/global_route_timing.rpt
 
 write_db build/flow/global_route.odb

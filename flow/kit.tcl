@@ -43,6 +43,53 @@ proc read_slow_corner {} {
   }
 }
 
+# Both corners in one session, as scenes slow and fast
+# OpenSTA keeps one library of a name, so the fast corner reads renamed run-time copies of the SRAM views.
+proc read_two_corners {} {
+  global slow_libs fast_cell_libs lib_dir
+  set fast_libs $fast_cell_libs
+  file mkdir build/flow/tmp
+  foreach macro {fakeram_256x64 fakeram7_256x32} {
+    set input [open $lib_dir/$macro.lib]
+    set text [read $input]
+    close $input
+    set copy build/flow/tmp/${macro}_fast.lib
+    set output [open $copy w]
+    puts -nonewline $output [regsub "library\\s*\\(\\s*$macro\\s*\\)" $text "library (${macro}_fast)"]
+    close $output
+    lappend fast_libs $copy
+  }
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Clock-tree buffers and gates stay put in a detailed placement after the tree. Moving one rips up
+# a net with the clock NDR in an incremental global route, whose usage count then underflows (GRT-0228).
+proc hold_clock_cells {} {
+  set held {}
+  dict for {name info} [clock_tree_nets] {
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_clock_cells {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc read_fast_corner {} {
   global fast_cell_libs lib_dir
   foreach lib [concat $fast_cell_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib] {
