@@ -283,7 +283,7 @@ The array dominates the cell count. One element (window register, 8 x 8 multipli
      - 92,695
      - 11,160 (the report gave three digits)
 
-Every choice is above the planned 50,000 instances, and six columns is nearest, so the tile is built with ``COLUMNS = 6``. The match tree then has 48 inputs and ``match_pos`` counts to 47. A 5 x 5 tile takes 28 cycles (30 at worst) and gives 48 results, against 64 in 28 to 32 cycles with eight columns. The later reset fix in the array and the east band brings the count to 74,456 instances.
+Every choice is above the planned 50,000 instances, and six columns is nearest, so the tile is built with ``COLUMNS = 6``. The match tree then has 48 inputs and ``match_pos`` counts to 47. A 5 x 5 tile takes 28 cycles (30 at worst) and gives 48 results, against 64 in 28 to 32 cycles with eight columns. The later reset fix in the array and the east band brought the count to 74,456 instances, and the frozen RTL synthesizes to 74,441.
 
 Floorplan
 ---------
@@ -318,3 +318,8 @@ Scan
 Every flop is swapped for the kit's scan flop of the same drive and threshold (``SDFH``) after the floorplan, with SE on ``scan_en``. After global placement the flops are stitched into sixteen chains by location: the core is cut into sixteen stripes of equal flop count, and each chain snakes up its stripe. A synchronizer's first stage is always stitched straight into its own second stage, so no chain ends on a first stage. The chains hold 421 or 422 flops. ``SDFH`` has only an inverted output, so a chain inverts when its length is odd, and the scan shift check takes each chain's length and polarity from the netlist. ``scan_en`` and ``test_mode`` are buffered at their ports and fanned out by trees of their own.
 
 Scan shift runs at 100 MHz. In test mode ``clk_ctrl`` is ``clk``, so the chains mix registers of both domains without lockup latches, and hold repair covers those hops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 99f30e8, which made the control-clock divider run free through the control reset. Every change after it needs a reason from a report, a review finding or a failing test, and is listed here with that reason. None has been made.
