@@ -125,7 +125,7 @@ include flow/backend.mk
 signoff: $(FLOW)/final.gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/pea_tile.toml --out build/signoff/pea_tile > build/signoff/pea_tile.log 2>&1 || status=1; \
+	signoff run signoff/pea_tile.toml --record --out build/signoff/pea_tile > build/signoff/pea_tile.log 2>&1 || status=1; \
 	tail -n 1 build/signoff/pea_tile.log; \
 	$(MAKE) -k backend-checks backend-negative reset-check scan-check scan-negative || status=1; \
 	exit $$status

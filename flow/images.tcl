@@ -8,6 +8,8 @@ switch $view {
     set_thread_count 2
     set_routing_layers -signal M2-M7 -clock M5-M7
     set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.4
     global_route -allow_congestion
     set image build/flow/reports/congestion.png
     set setup {
