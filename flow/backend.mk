@@ -45,10 +45,11 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 route: $(FLOW)/route.odb
 
 # Timing ECO on the routed database
-$(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/eco.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
+$(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/extract.tcl flow/eco.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.sum
+	$(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
 	$(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 	grep -h "^routed:\|^after eco:\|^eco" $(LOGS)/eco.log
 

@@ -11,11 +11,10 @@ set_estimate_rc
 set block [ord::get_db_block]
 
 # Extracted parasitics, one set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/tmp/eco_before.spef
+# They come from a session of their own (flow/extract.tcl), because extract_parasitics drops the
+# router's patches from the database, and the routing below then finds broken nets.
 foreach corner {slow fast} {
-  read_spef -corner $corner build/flow/tmp/eco_before.spef
+  read_spef -corner $corner build/flow/tmp/route.spef
 }
 
 set ::clock_tree_built 1
@@ -105,17 +104,19 @@ if {[dict size $changed] || $drc_count} {
 }
 puts "eco detailed route: $drc_count violations"
 
+# Violations left here are judged by sign-off's DRC on the GDS. The database is written before
+# the extraction below, which drops the router's patches.
+write_db build/flow/eco.odb
+
 # Timing after the ECO
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/tmp/eco_after.spef
+write_spef build/flow/tmp/eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner build/flow/tmp/eco_after.spef
+  read_spef -corner $corner build/flow/tmp/eco.spef
 }
 report_corner_slacks "after eco"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > build/flow/reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -scenes fast -digits 1 > build/flow/reports/eco_hold_fast.rpt
-
-# Violations left here are judged by sign-off's DRC on the GDS.
-write_db build/flow/eco.odb
