@@ -12,7 +12,8 @@ OPENROAD := openroad -no_init -threads 8 -exit
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
-SDC := $(sort $(wildcard constraints/*.sdc))
+# The flow's stages read the aged functional mode alone; the shift modes are sign-off's.
+SDC := constraints/func_aged.sdc constraints/functional.sdc constraints/environment.sdc
 ORFS_RESULTS = $(FLOW)/orfs/results/asap7/pea_tile/base
 
 define checksum

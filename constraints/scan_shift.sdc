@@ -16,6 +16,13 @@ set_case_analysis 1 [get_ports scan_en]
 set reset_bound 4000
 source constraints/environment.sdc
 
+# Resets through to the outputs
+# With the synchronizers bypassed, both reset ports reach the AXI valid outputs through the reset
+# gating, a path from the tester back to the tester. The reset bound above would leave it a
+# required time below zero once the output's 45% is taken off. It gets the same 60% of the period
+# that an input's 40% leaves.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}] -to [all_outputs]
+
 # Port budgets, 40% in and 45% out, from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival clk_scan]
