@@ -3,7 +3,7 @@
 
 STAGE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/backend_times.log
 
-.PHONY: cts cts_repair global_route route eco finish backend backend-checks backend-negative backend-images
+.PHONY: cts cts_repair global_route route eco finish backend backend-checks clock-layers clock-tree vt-share pin-order backend-negative backend-images
 
 # Clock tree
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
@@ -68,17 +68,27 @@ finish: $(FLOW)/final.gds
 backend: finish backend-checks
 
 # Checks on the routed database
-backend-checks: $(FLOW)/final.odb
-	$(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers.log 2>&1 || { tail -20 $(LOGS)/clock_layers.log; exit 1; }
+# One target each, so that make -k runs every check after a miss.
+backend-checks: clock-layers clock-tree vt-share pin-order
+
+clock-layers: $(FLOW)/final.odb
+	$(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers.log 2>&1 || { tail -3 $(LOGS)/clock_layers.log; exit 1; }
 	grep -h "^clock layers" $(LOGS)/clock_layers.log
+
+clock-tree: $(FLOW)/final.odb
+	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$corner REPORT=$(FLOW)/reports/clock_tree_$$corner.rpt $(OPENROAD) scripts/clock_tree_report.tcl \
 	    > $(LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
-	  grep -h "^clock tree" $(LOGS)/clock_tree_$$corner.log || tail -5 $(LOGS)/clock_tree_$$corner.log; \
-	done; exit $${status:-0}
-	$(OPENROAD) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1 || { tail -20 $(LOGS)/vt_share.log; exit 1; }
+	  grep -h "^clock tree" $(LOGS)/clock_tree_$$corner.log || tail -3 $(LOGS)/clock_tree_$$corner.log; \
+	done; exit $$status
+
+vt-share: $(FLOW)/final.odb
+	$(OPENROAD) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1 || { tail -3 $(LOGS)/vt_share.log; exit 1; }
 	grep -h "^vt share" $(LOGS)/vt_share.log
-	$(OPENROAD) scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -20 $(LOGS)/pin_order.log; exit 1; }
+
+pin-order: $(FLOW)/final.odb
+	$(OPENROAD) scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -3 $(LOGS)/pin_order.log; exit 1; }
 	grep -h "^pin order" $(LOGS)/pin_order.log
 
 # Each check must refuse a bad input

@@ -45,6 +45,14 @@ foreach net [$block getNets] {
 # their wires, and the rest of the routing stays as it is. The layer adjustments of the global
 # route are not set again, since the incremental route underflowed with them.
 global_route -start_incremental
+
+# Slew on extracted wires
+# The first sign-off run found 603 pins over 100 ps at SS, most on window-feed nets whose routes
+# came out longer than their placement estimate, and 42 clock pins over 60 ps behind long clock
+# wires. repair_design estimates the nets that it changes, which is close enough for a slew repair.
+repair_clock_nets
+repair_design -slew_margin 20 -cap_margin 10
+
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set held [hold_clock_cells]

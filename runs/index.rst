@@ -96,3 +96,66 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      -
      -
      - global_route_layers.rst
+   * - 3ef50db detailed-routing trial A, padding, M2 0.5 and M3 0.4
+     - detailed route, first pass
+     - -29.3 at global route
+     -
+     -
+     - 0 congested edges
+     - 17,913
+     -
+     - detailed_route_trials.rst
+   * - 3ef50db detailed-routing trial B, M2 0.5 and M3 0.4
+     - detailed route, two passes
+     - -39.6 at global route
+     -
+     -
+     - 0 congested edges
+     - 18,013, then 2,339
+     -
+     - detailed_route_trials.rst
+   * - a8dbc87 first full pass, placement
+     - placement (timing driven)
+     - -9.2
+     - -69.8
+     -
+     -
+     -
+     - 74,441 synthesized, 80,869 placed, SLVT 24.6%
+     - signoff_first_pass.rst
+   * - a8dbc87 first full pass, clock tree
+     - clock tree and repair (6,186 hold buffers)
+     - -4.7
+     - -12.4
+     - 13.9 (SS)
+     -
+     -
+     -
+     - signoff_first_pass.rst
+   * - a8dbc87 first full pass, global route
+     - global route, no repair
+     - -33.6
+     - -432.3
+     - -0.7 (SS)
+     - 0 congested edges
+     -
+     -
+     - signoff_first_pass.rst
+   * - a8dbc87 first full pass, detailed route
+     - detailed route, 7 passes (extracted, project's own extraction)
+     - 5.3
+     - 0.0
+     - -0.1 (FF)
+     - 0 congested edges
+     - 18,064 first pass, 0 last
+     -
+     - signoff_first_pass.rst
+   * - a8dbc87 first full pass, ECO and fill
+     - ECO (5 hold buffers), fill and GDS
+     - 5.3
+     - 0.0
+     - 5.6 (FF)
+     -
+     - 0
+     - 88,667 standard cells (taps and fill left out)
+     - signoff_first_pass.rst
