@@ -308,7 +308,7 @@ Clock tree
 
 The clock enters at the ``clk`` pin on the south edge, under the centre of the array. A BUFx16f root buffer stands at the pin, and the tree builder grows the tree from it with LVT BUFx12f buffers in clusters of at most ten sinks within 25 um. The control clock gate is one of the tree's sinks, so its branch is balanced with the others. The estimate uses M5's resistance for clock wires, because the trunk and branches route on M5 to M7.
 
-The SRAM clock pins are taken off the net before the tree is built, because the tree builder would give the banks a macro tree of their own and clock them far ahead of the flops. Once the register tree exists, each bank gets a BUFx12f beside its clock pin, tapped from the ungated tree net whose arrival puts the bank about 20 ps ahead of the mean flop. That early clock covers part of the banks' 50 ps input hold. In the release flow the flops' mean insertion delay is 420 ps at SS, and the banks are planned at 402 to 406 ps.
+The SRAM clock pins are taken off the net before the tree is built, because the tree builder would give the banks a macro tree of their own and clock them far ahead of the flops. Once the register tree exists, each bank gets a BUFx12f beside its clock pin, tapped from the ungated tree net whose arrival puts the bank about 20 ps ahead of the mean flop. That early clock covers part of the banks' 50 ps input hold. In the first full pass the flops' mean insertion delay is 396 ps at SS on extracted wires, and the banks arrive between 18 ps before and 9 ps after it.
 
 Every clock net above the leaf level is routed on M5 to M7 only, with double spacing. Double width is not used there. A first detailed route with wider wires broke the technology LEF's rectangle-only rule at every via onto them, and the DRC deck refuses even multiples of the minimum width on those layers. The project's clock-layer report lists every such net with its layers and fails if one has wire below M5 beyond pin access.
 

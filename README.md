@@ -2,45 +2,54 @@
 
 Gokyo-PEA is a convolution and block-matching array tile for an automotive front-camera SoC. It keeps a 512 x 32 pixel strip of the image in eight SRAM banks (plus one for region-of-interest bits and one for 1,024 coefficients), slides an 8 x 6 pixel window over it, and runs one coefficient a cycle through all 48 elements, each of which multiplies or takes an absolute difference and accumulates 24 bits. Results leave on the east edge, eight 16-bit values a beat, with the best block-match sum and its position. The tile is implemented flat as `pea_tile` on ASAP7 for 1.0 GHz at the SS corner with OCV and a 4% aging derate.
 
-![Placed layout with its placement density map](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
-The picture is the placed database of the release flow at commit 3ef50db (`make place`, then `make place-image`): the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest.
+The picture is the final routed and filled database of the first full pass (commit a8dbc87, `make finish`, then `make backend-images`): the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest. The global route's congestion map is `runs/global_route_congestion.png`, and the placed layout of the earlier release flow is `runs/placed_layout.png`.
 
 The specification is in `doc/`: the tile plan (`doc/plan.rst`, with the floorplan, clocking and the derivation of sizes and margins), the tile interface (`doc/interface.rst`, ports, registers, descriptors and every meeting of requests) and the design review (`doc/design_review.rst`). `runs/` records the runs that decided something.
 
+The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). Later RTL changes need a reason from a report, a review finding or a failing test.
+
 ## Targets and results
 
-Figures name the commit whose files produced them and the run (make target or `signoff run` groups). Runs are listed in `runs/index.rst`.
+Figures name the commit whose files produced them and the run (make target or `signoff run` groups). Runs are listed in `runs/index.rst`. The sign-off figures come from the full `signoff run signoff/pea_tile.toml --record` at commit a8dbc87 on the first full pass (`runs/signoff_first_pass.rst`, `runs/signoff.csv`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | 866a531, `signoff run --only lock,design,bench` |
-| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | 866a531, same run |
-| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | 866a531, same run |
-| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | 866a531, `--only coverage,mutants` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 866a531, same run |
-| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,456 synthesized with COLUMNS = 6 (74,421 / 83,275 / 92,695 for 6 / 7 / 8 at the trial) | 866a531, `make synth` |
-| Outline | 2:1, 50% starting utilization | die 259.2 x 129.6 um, core 254.9 x 125.3 um, 49.1% | 866a531, `make floorplan` |
-| Placed timing, func_aged at SS | WNS no worse than -50 ps | -23.0 ps, TNS -68.4 ps (wire-length placement, as in CI); 0.0 ps, TNS 0 (timing-driven) | 866a531 and 3ef50db, `make place` |
-| Timing after the clock tree and repair, func_aged at SS | no negative slack | setup +7.2 ps; hold +15.3 ps at SS and +15.0 ps at FF (estimated wires) | 3ef50db, `make cts_repair` |
-| Global route | no overflow | 0 congested edges, setup +10.2 ps after repair | 3ef50db, `make global_route` |
-| SLVT share | at most 28% of instances | 24.6% at placement | 3ef50db, `make place` |
-| Scan | 16 balanced chains | 16 chains of 421 to 422 flops (6,749 scan flops), all flushed: SCAN PASS | 3ef50db, `scripts/scan_shift.sh` on the release flow's global-route database |
-| Sign-off | SIGNOFF PASS at SS and FF, four modes | not run on a routed database yet | open |
-| Static IR drop at SS | at most 2.5% per rail | not measured yet | open |
+| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | a8dbc87, `signoff run` |
+| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | a8dbc87, `signoff run` |
+| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | a8dbc87, `signoff run` |
+| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | a8dbc87, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | a8dbc87, `signoff run` |
+| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6 (74,421 / 83,275 / 92,695 for 6 / 7 / 8 at the trial), 88,667 standard cells in the final layout | a8dbc87, `make synth`, `signoff run` |
+| Outline | 2:1, 50% starting utilization | die 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um, 49.1% at the floorplan, 56.1% in the final layout | a8dbc87, `make floorplan`, `signoff run` |
+| Setup, every mode, SS and FF (and TT) | no negative slack | +5.3 ps (func_aged at SS) | a8dbc87, `signoff run` |
+| Hold, every mode, SS and FF (and TT) | no negative slack | +5.6 ps (func_aged at FF) | a8dbc87, `signoff run` |
+| Slew | 100 ps on data, 60 ps on clocks | **missed**: 603 data pins over at SS (worst 387 ps); one flop clock pin at 138 ps at TT | a8dbc87, `signoff run` |
+| Port skew at port registers | 50 ps | **missed**: 53.3 ps at SS (23 of 360 registers) | a8dbc87, `signoff run` |
+| Clock transition at every clock pin, SS and FF | 60 ps | **missed**: 43 pins at SS, 31 at FF, worst 182 ps | a8dbc87, `make clock-tree` |
+| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 102 of 853 nets, 0.1 to 8.3 um each | a8dbc87, `make clock-layers` |
+| Clock skew and insertion delay | as planned | 124 ps skew, 266 to 449 ps at SS; SRAM clocks 18 ps early to 9 ps late | a8dbc87, `make clock-tree` |
+| Static IR drop at SS | at most 2.5% per rail | 1.92% (12.1 mV) | a8dbc87, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | a8dbc87, `signoff run` |
+| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 504 mm of wire | a8dbc87, `signoff run` |
+| SLVT share | at most 28% of instances | 22.6% | a8dbc87, `make vt-share` |
+| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS | a8dbc87, `make scan-check` |
+| Power | reported | 69.4 mW on the workload (42.9 mW in the SRAMs) | a8dbc87, `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (clocks, electrical) before the pending list; every miss is now in `signoff/pending` | a8dbc87, `signoff run` |
 
 ## What is open
 
-The tile is **not signed off**. These items are open:
+The tile is **not signed off**. Every miss of the sign-off run and of the project's own scripts stands in `signoff/pending` with its figure and cause:
 
-- Detailed routing converges slowly: the release flow's first pass left 22,293 violations, mostly on M2 and M3, and the second pass had 16,992 at 30%. There is no final database, GDS, extracted timing or `signoff run` on a routed layout yet, so sign-off in all four modes at SS and FF, IR drop, DRC and LVS wait for it. A global route that reserves more of M2 and M3 moves wire up to M4 to M7 (`runs/global_route_layers.rst`), but its incremental repair route stopped with GRT-0228, so it is not in the flow yet.
-- The clock tree is built by `clock_tree_synthesis` from a root buffer at the pin, with the SRAM clock pins hung on the register tree afterwards. The hand-built trunk and H-tree of the plan are not in the flow yet. Clock nets above the leaf level get double spacing on M5 to M7 but not double width, which broke the technology's rectangle-only rule at every via (tile plan, section Clock tree).
-- The scan-enable and test-mode trees leave 67 maximum-slew misses at their top levels (up to 360 ps). They are constant in functional use, but the shift modes at sign-off will count them.
-- The scan chains cross between `clk` and `clk_ctrl` registers without lockup latches. The two clocks are one clock in test mode, and hold repair covers those hops, but shift-mode sign-off has not been run.
-- Clock skew and slew at placement estimate (release database): insertion delay 313 to 518 ps (mean 423 ps), 156 ps of skew on late arrivals, and clock transitions of 62 to 131 ps at 34 to 42 leaf-buffer and SRAM-buffer inputs against the 60 ps limit. The west pixel-port registers arrive 40 ps after the mean, more than the 30 ps that sign-off allows at port registers.
-- The SRAM clocks were planned 20 ps ahead of the mean flop and came out between 17 ps ahead and 35 ps behind it, so hold repair covered the difference (a trial run of the same scripts needed 6,253 hold buffers after the tree).
+- Slew: 603 data pins over 100 ps at SS, on window-feed nets that routed longer than their placement estimate. The ECO stage now repairs slew on extracted parasitics (commit 785b7d7), but that change has not been through a full run yet.
+- Clock transitions: 43 clock pins over 60 ps at SS and 31 at FF, and one flop clock pin at 138 ps at TT in sign-off. The tree builder's register tree has upper-level nets with no buffer between the branch and the leaf buffers.
+- Port skew: the east band's output registers are clocked up to 53 ps before the mean at SS.
+- Clock layers: 102 short clock nets above the leaf level carry some wire on M2 to M4. Clock nets above the leaf level get double spacing on M5 to M7 but not double width, which broke the technology's rectangle-only rule at every via (tile plan, section Clock tree).
+- The clock tree is built by `clock_tree_synthesis` from a root buffer at the pin, with the SRAM clock pins hung on the register tree afterwards. The hand-built trunk and H-tree of the plan are not in the flow.
+- Global routing does not repair timing, because its incremental route stops with GRT-0228 once M2 and M3 are reserved (`runs/detailed_route_trials.rst`). Timing is repaired by the ECO stage after detailed routing instead.
+- The scan chains cross between `clk` and `clk_ctrl` registers without lockup latches. The two clocks are one clock in test mode, hold repair covers those hops, and shift-mode sign-off passes.
 - Synthesis is not exactly repeatable here: the same RTL gave 74,456 and 74,486 instances in two runs of `make synth`.
-- RTL freeze is not declared yet.
 
 ## Building and testing
 
@@ -50,8 +59,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 |---|---|
 | `make synth` | ORFS synthesis at SS |
 | `make floorplan`, `make pdn`, `make global_place`, `make place` | the project's own OpenROAD stages, a database each |
-| `make cts`, `make route`, `make final` | clock tree, repair, routing, fill and GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run` and the project's own scripts |
+| `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make finish` | clock tree, repair, routing, the timing ECO on extracted wires, fill and GDS |
+| `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share and pin order on the final database |
+| `make backend-negative`, `make scan-negative`, `make reset-check` | the project's own checks, each also on a bad input |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run --record` and the project's own scripts |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
 
