@@ -19,13 +19,6 @@ set ::clock_tree_built 1
 read_constraints constraints/func_aged.sdc
 set_propagated_clock [all_clocks]
 
-proc report_corner_slacks {stage} {
-  foreach {corner side} {slow max slow min fast min} {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-    puts [format "%s: worst %s slack at %s %.1f ps" $stage [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack]
-  }
-  puts [format "%s: setup tns %.1f ps" $stage [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-}
 report_corner_slacks "after tree"
 
 # Setup

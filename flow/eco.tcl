@@ -21,13 +21,6 @@ set ::clock_tree_built 1
 read_constraints constraints/func_aged.sdc
 set_propagated_clock [all_clocks]
 
-proc report_corner_slacks {stage} {
-  foreach {corner side} {slow max slow min fast min} {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-    puts [format "%s: worst %s slack at %s %.1f ps" $stage [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack]
-  }
-  puts [format "%s: setup tns %.1f ps" $stage [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-}
 report_corner_slacks "routed"
 
 # Cells and connections before the repair
@@ -94,21 +87,12 @@ puts "eco: [dict size $changed] changed nets, $unwired wires removed"
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco.rpt
 
 # Routing of the changed nets, and of what detailed routing left
-proc drc_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-set drc_count [drc_markers build/flow/reports/route_drc.rpt]
+set drc_count [report_markers build/flow/reports/route_drc.rpt]
 if {[dict size $changed] || $drc_count} {
   set_routing_layers -signal M2-M7 -clock M5-M7
   file delete build/flow/reports/eco_drc.rpt
   detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set drc_count [drc_markers build/flow/reports/eco_drc.rpt]
+  set drc_count [report_markers build/flow/reports/eco_drc.rpt]
 }
 puts "eco detailed route: $drc_count violations"
 

@@ -49,16 +49,7 @@ puts "clock nets above the leaf level: $upper_clock_nets"
 # Overflow is allowed here only so that its map can be saved and judged before the stage fails.
 global_route -congestion_iterations 50 -congestion_report_file build/flow/reports/congestion.rpt \
   -allow_congestion -verbose
-proc congested_edges {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-set overflow_lines [congested_edges build/flow/reports/congestion.rpt]
+set overflow_lines [report_markers build/flow/reports/congestion.rpt]
 puts "global route: $overflow_lines congested edges"
 
 # Timing on the routed estimate

@@ -252,3 +252,23 @@ proc recover_slvt {target} {
   puts [format "SLVT share: %d of %d cells, %.1f%% (from %.1f%%)" $slvt $cells \
     [expr {100.0 * $slvt / $cells}] [expr {100.0 * [llength $candidates] / $cells}]]
 }
+
+# Worst setup at SS and hold at SS and FF, with both corners loaded
+proc report_corner_slacks {stage} {
+  foreach {corner side} {slow max slow min fast min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    puts [format "%s: worst %s slack at %s %.1f ps" $stage [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack]
+  }
+  puts [format "%s: setup tns %.1f ps" $stage [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+# Markers in a router's DRC or congestion report; a missing report has none
+proc report_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}

@@ -17,12 +17,7 @@ detailed_route -output_drc build/flow/reports/route_drc.rpt -output_maze build/f
 # The technology LEF gives ASAP7 no antenna rules, so this is expected to find nothing.
 check_antennas -report_file build/flow/reports/route_antennas.rpt
 
-set drc_count 0
-if {[file exists build/flow/reports/route_drc.rpt]} {
-  set drc [open build/flow/reports/route_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
+set drc_count [report_markers build/flow/reports/route_drc.rpt]
 puts "detailed route: $drc_count violations"
 
 # Violations left here go on to the ECO stage, which routes again, and then to sign-off's DRC.
