@@ -159,3 +159,12 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 88,667 standard cells (taps and fill left out)
      - signoff_first_pass.rst
+   * - db23dc2 slew ECO (stage of 785b7d7) and second sign-off
+     - ECO with slew repair, fill and GDS
+     - 3.7
+     - 0.0
+     - 3.8 (FF)
+     -
+     - 13,000 first pass, 0 last
+     - 89,700 standard cells
+     - signoff_first_pass.rst

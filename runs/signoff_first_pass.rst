@@ -1,7 +1,7 @@
 First full pass to GDS and sign-off
 ===================================
 
-This run took the frozen RTL (commit 99f30e8) through every stage of the flow to a routed, filled GDS, and then ran ``signoff run signoff/pea_tile.toml --record`` on it at commit a8dbc87. The flow's stages ran from the files of commits 913c125 to b983579, which are the same as a8dbc87's for every file that a stage reads. The sign-off verdict was SIGNOFF FAIL, with 26 checks passed and two failed (clocks and electrical). Every miss is now in ``signoff/pending``.
+The first run took the frozen RTL (commit 99f30e8) through every stage of the flow to a routed, filled GDS, and then ran ``signoff run signoff/pea_tile.toml --record`` on it at commit a8dbc87. The flow's stages ran from the files of commits 913c125 to b983579, which are the same as a8dbc87's for every file that a stage reads. The sign-off verdict was SIGNOFF FAIL, with 26 checks passed and two failed (clocks and electrical). Every miss is now in ``signoff/pending``.
 
 Flow
 ----
@@ -114,5 +114,46 @@ What failed and why
 The slew misses sit on window-feed nets whose routes came out longer than their placement estimate. ``repair_design`` runs only at placement, so nothing caught them. The ECO stage now runs ``repair_clock_nets`` and ``repair_design`` on extracted parasitics before the timing repair.
 
 The clock misses come from the tree builder. Its register tree has upper-level nets that reach ten leaf buffers across the array with no buffer between, which gives the 140 to 180 ps transitions at the leaf buffers' inputs. It balances the east band's output registers about 50 ps early. The hand-built trunk and H-tree of the plan would address both, and are not built.
+
+Second sign-off run, after the slew ECO
+---------------------------------------
+
+The ECO stage with ``repair_clock_nets`` and ``repair_design`` (commit 785b7d7) ran again on the same routed database. ``repair_design`` found 1,264 slew misses on extracted wires, resized 791 cells and put in 1,033 buffers. Legalizing them moved enough neighbours that 7,428 nets lost their wires, and the ECO's routing started at 13,000 markers and reached 0 in seven passes (45 minutes). Sign-off then ran at commit db23dc2 on that database, on 14 cores in 27 minutes.
+
+.. list-table:: The two sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - a8dbc87, timing ECO only
+     - db23dc2, slew and timing ECO
+   * - Verdict
+     - SIGNOFF FAIL (clocks, electrical)
+     - SIGNOFF OPEN (clocks, electrical, both pending)
+   * - Pins over 100 ps at SS / TT / FF
+     - 603 / 88 / 47 (worst 387 ps)
+     - 198 / 64 / 49 (worst 282 ps)
+   * - Worst setup (func_aged, SS)
+     - +5.3 ps
+     - +3.7 ps
+   * - Worst hold (func_aged, FF)
+     - +5.6 ps
+     - +3.8 ps
+   * - Port skew at SS
+     - 53.3 ps
+     - 53.3 ps
+   * - Flop clock pin slew at TT
+     - 138 ps
+     - 141 ps
+   * - Standard cells, utilization
+     - 88,667, 56.1%
+     - 89,700, 56.4%
+   * - Static drop at SS
+     - 1.92%
+     - 1.92%
+   * - Clock pins over 60 ps (own report, SS / FF)
+     - 43 / 31
+     - 45 / 31
+
+``repair_design`` estimates every net that it changes by wire load, since extracted parasitics cover only the nets as they were, so part of each repair falls short on the real wire. ``repair_clock_nets`` treats only the wire from the clock port to the first buffer, and changed nothing of the tree's transitions. DRC, LVS, routing, IR drop and every slack check still pass. The worst paths above and the pictures are from the first run.
 
 Not run: sign-off with ``--release``, and the DRC deck on the die's other 270 windows.

@@ -12,38 +12,38 @@ The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). Later RTL c
 
 ## Targets and results
 
-Figures name the commit whose files produced them and the run (make target or `signoff run` groups). Runs are listed in `runs/index.rst`. The sign-off figures come from the full `signoff run signoff/pea_tile.toml --record` at commit a8dbc87 on the first full pass (`runs/signoff_first_pass.rst`, `runs/signoff.csv`).
+Figures name the commit whose files produced them and the run (make target or `signoff run` groups). Runs are listed in `runs/index.rst`. The sign-off figures come from the latest full `signoff run signoff/pea_tile.toml --record`, at commit db23dc2 on the database of the first full pass after the slew ECO (`runs/signoff_first_pass.rst`, `runs/signoff.csv`). The first run, at a8dbc87 before that ECO, is in the same record.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | a8dbc87, `signoff run` |
-| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | a8dbc87, `signoff run` |
-| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | a8dbc87, `signoff run` |
-| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | a8dbc87, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | a8dbc87, `signoff run` |
-| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6 (74,421 / 83,275 / 92,695 for 6 / 7 / 8 at the trial), 88,667 standard cells in the final layout | a8dbc87, `make synth`, `signoff run` |
-| Outline | 2:1, 50% starting utilization | die 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um, 49.1% at the floorplan, 56.1% in the final layout | a8dbc87, `make floorplan`, `signoff run` |
-| Setup, every mode, SS and FF (and TT) | no negative slack | +5.3 ps (func_aged at SS) | a8dbc87, `signoff run` |
-| Hold, every mode, SS and FF (and TT) | no negative slack | +5.6 ps (func_aged at FF) | a8dbc87, `signoff run` |
-| Slew | 100 ps on data, 60 ps on clocks | **missed**: 603 data pins over at SS (worst 387 ps); one flop clock pin at 138 ps at TT | a8dbc87, `signoff run` |
-| Port skew at port registers | 50 ps | **missed**: 53.3 ps at SS (23 of 360 registers) | a8dbc87, `signoff run` |
-| Clock transition at every clock pin, SS and FF | 60 ps | **missed**: 43 pins at SS, 31 at FF, worst 182 ps | a8dbc87, `make clock-tree` |
-| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 102 of 853 nets, 0.1 to 8.3 um each | a8dbc87, `make clock-layers` |
-| Clock skew and insertion delay | as planned | 124 ps skew, 266 to 449 ps at SS; SRAM clocks 18 ps early to 9 ps late | a8dbc87, `make clock-tree` |
-| Static IR drop at SS | at most 2.5% per rail | 1.92% (12.1 mV) | a8dbc87, `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | a8dbc87, `signoff run` |
-| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 504 mm of wire | a8dbc87, `signoff run` |
-| SLVT share | at most 28% of instances | 22.6% | a8dbc87, `make vt-share` |
-| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS | a8dbc87, `make scan-check` |
-| Power | reported | 69.4 mW on the workload (42.9 mW in the SRAMs) | a8dbc87, `signoff run` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (clocks, electrical) before the pending list; every miss is now in `signoff/pending` | a8dbc87, `signoff run` |
+| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | db23dc2, `signoff run` |
+| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | db23dc2, `signoff run` |
+| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | db23dc2, `signoff run` |
+| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | db23dc2, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | db23dc2, `signoff run` |
+| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6 (74,421 / 83,275 / 92,695 for 6 / 7 / 8 at the trial), 89,700 standard cells in the final layout | a8dbc87 `make synth`, db23dc2 `signoff run` |
+| Outline | 2:1, 50% starting utilization | die 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um, 49.1% at the floorplan, 56.4% in the final layout | a8dbc87 `make floorplan`, db23dc2 `signoff run` |
+| Setup, every mode, SS and FF (and TT) | no negative slack | +3.7 ps (func_aged at SS) | db23dc2, `signoff run` |
+| Hold, every mode, SS and FF (and TT) | no negative slack | +3.8 ps (func_aged at FF) | db23dc2, `signoff run` |
+| Slew | 100 ps on data, 60 ps on clocks | **missed**: 198 data pins over at SS (worst 282 ps; 603 before the slew ECO); one flop clock pin at 141 ps at TT | db23dc2, `signoff run` |
+| Port skew at port registers | 50 ps | **missed**: 53.3 ps at SS (23 of 360 registers) | db23dc2, `signoff run` |
+| Clock transition at every clock pin, SS and FF | 60 ps | **missed**: 45 pins at SS, 31 at FF, worst 185 ps | db23dc2, `scripts/clock_tree_report.tcl` |
+| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 102 of 853 nets, 0.1 to 8.3 um each | db23dc2, `scripts/clock_layers.tcl` |
+| Clock skew and insertion delay | as planned | 124 ps skew, 266 to 449 ps at SS; SRAM clocks 19 ps early to 9 ps late | db23dc2, `scripts/clock_tree_report.tcl` |
+| Static IR drop at SS | at most 2.5% per rail | 1.92% (12.1 mV) | db23dc2, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers judged (on 68 of 338 windows), LVS clean | db23dc2, `signoff run` |
+| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 510 mm of wire | db23dc2, `signoff run` |
+| SLVT share | at most 28% of instances | 22.7% | db23dc2, `scripts/vt_share.tcl` |
+| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS | db23dc2, `scripts/scan_shift.sh` |
+| Power | reported | 69.5 mW on the workload (42.9 mW in the SRAMs) | db23dc2, `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, clocks and electrical are pending (SIGNOFF FAIL at a8dbc87, before the list) | db23dc2, `signoff run` |
 
 ## What is open
 
 The tile is **not signed off**. Every miss of the sign-off run and of the project's own scripts stands in `signoff/pending` with its figure and cause:
 
-- Slew: 603 data pins over 100 ps at SS, on window-feed nets that routed longer than their placement estimate. The ECO stage now repairs slew on extracted parasitics (commit 785b7d7), but that change has not been through a full run yet.
-- Clock transitions: 43 clock pins over 60 ps at SS and 31 at FF, and one flop clock pin at 138 ps at TT in sign-off. The tree builder's register tree has upper-level nets with no buffer between the branch and the leaf buffers.
+- Slew: 198 data pins over 100 ps at SS (worst 282 ps), on window-feed nets that routed longer than their placement estimate. The ECO stage's slew repair on extracted parasitics took the count from 603, but it estimates the nets that it changes by wire load, so part of each repair falls short.
+- Clock transitions: 45 clock pins over 60 ps at SS and 31 at FF, and one flop clock pin at 141 ps at TT in sign-off. The tree builder's register tree has upper-level nets with no buffer between the branch and the leaf buffers.
 - Port skew: the east band's output registers are clocked up to 53 ps before the mean at SS.
 - Clock layers: 102 short clock nets above the leaf level carry some wire on M2 to M4. Clock nets above the leaf level get double spacing on M5 to M7 but not double width, which broke the technology's rectangle-only rule at every via (tile plan, section Clock tree).
 - The clock tree is built by `clock_tree_synthesis` from a root buffer at the pin, with the SRAM clock pins hung on the register tree afterwards. The hand-built trunk and H-tree of the plan are not in the flow.
