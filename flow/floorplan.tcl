@@ -46,20 +46,23 @@ if {[llength $bank_macros] != 9 || [llength $coef_macros] != 1} {
 }
 
 # Outline
-# Cells and macros fill half of the core at the start, and the die is twice as wide as it is tall.
-# The die height is rounded up to a multiple of 2.16 um, which puts both the 0.27 um rows and the 0.048 um M4 tracks on the core edges.
-set target_utilization 0.50
+# Fixed at RTL freeze from the frozen netlist at 50% utilization: 259.2 x 129.6 um, 2:1, a multiple of
+# 2.16 um tall so that the 0.27 um rows and the 0.048 um M4 tracks land on the core edges. A later
+# netlist must still fit it between 47% and 53%.
+set die_width 259.200
+set die_height 129.600
 set margin 2.16
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set die_height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $needed))) / 4}]
-set die_height [format %.3f [expr {ceil($die_height / 2.16 - 1e-6) * 2.16}]]
-set die_width [format %.3f [expr {2 * $die_height}]]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [format %.3f [expr {$die_width - $margin}]]
 set core_y1 [format %.3f [expr {$die_height - $margin}]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < 0.47 || $utilization > 0.53} {
+  error [format "cells and macros fill %.1f%% of the fixed core, outside 47%% to 53%%" [expr {100 * $utilization}]]
+}
+puts [format "floorplan utilization %.1f%%" [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -257,7 +260,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Floorplan record
 file mkdir build/flow/reports
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set report [open build/flow/reports/floorplan.rpt w]
 puts $report [format "die_um             %.3f x %.3f" $die_width $die_height]
 puts $report [format "core_um            %.3f x %.3f" $core_width $core_height]

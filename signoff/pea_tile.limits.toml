@@ -87,3 +87,9 @@ max = 5
 [[goal]]
 figure = "bench_drain_latency"
 max = 7
+
+# Outline fixed at RTL freeze: 2:1, long side east-west, from the 50% starting utilization
+# of the frozen netlist (259.2 x 129.6 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 33600
