@@ -47,6 +47,53 @@ if {![info exists env(PLACE_TIMING_DRIVEN)] || $env(PLACE_TIMING_DRIVEN)} {
 }
 unset_dont_touch $test_nets
 
+# Core reset
+# The core reset's synchronizer and its test-mode bypass gate move from the control band to the
+# centre of the box around the reset's loads, at the south-west corner of the array, and the reset
+# then gets a buffer tree of its own. From the control band it reached the array's rows through a
+# chain of about twenty small repair buffers and set the worst setup path of the first full pass.
+# The two synchronizer stages stay side by side.
+proc unit_cells {prefix} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[string match $prefix/* [$inst getName]] ? $inst : [continue]}}
+}
+set reset_net [$block findNet core_rst]
+set reset_cells [unit_cells u_clock_reset/u_core_sync]
+set cone [list [[$reset_net getFirstOutput] getInst]]
+while {[llength $cone]} {
+  set cone [lassign $cone inst]
+  if {$inst in $reset_cells} continue
+  lappend reset_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    set loads [llength [lsearch -all [lmap term [[$iterm getNet] getITerms] {$term isInputSignal}] 1]]
+    if {$loads == 1 && [string match u_clock_reset/* [$source getName]] &&
+        ![regexp {DFF|SDF} [[$source getMaster] getName]]} {
+      lappend cone $source
+    }
+  }
+}
+set xs {}
+set ys {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set reset_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set reset_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "core reset cells at %.1f %.1f um: %s" [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu}] \
+  [lsort [lmap inst $reset_cells {$inst getName}]]]
+foreach inst $reset_cells {
+  $inst setLocation $reset_x $reset_y
+  set reset_x [expr {$reset_x + [[$inst getMaster] getWidth]}]
+}
+
 source flow/scan_stitch.tcl
 source flow/fanout_tree.tcl
 build_fanout_tree scan_en_buffered 10.0 16 6
@@ -75,6 +122,7 @@ foreach net [$block getNets] {
 foreach name $wide_nets {
   build_fanout_tree $name 10.0 16
 }
+build_fanout_tree core_rst 20.0 4 2
 global_connect
 check_supplies
 
