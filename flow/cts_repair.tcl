@@ -21,6 +21,10 @@ set_propagated_clock [all_clocks]
 
 report_corner_slacks "after tree"
 
+# Electrical repair on the new tree's loads
+repair_design -slew_margin 25 -cap_margin 20
+report_corner_slacks "after electrical repair"
+
 # Setup
 # Global routing read 25 to 40 ps worse than this estimate, and it repairs nothing itself.
 repair_timing -setup -setup_margin 20 -repair_tns 100
@@ -30,6 +34,12 @@ report_corner_slacks "after setup repair"
 # A margin of 15 ps covers the difference between estimated and extracted wires.
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 report_corner_slacks "after hold repair"
+
+# Slew of the hold buffers' nets
+# Hold buffers are small cells, and some land on the long window-feed nets. A first pass without
+# this step left 603 pins over 100 ps at SS after routing, most of them there.
+repair_design -slew_margin 25 -cap_margin 20
+report_corner_slacks "after second electrical repair"
 
 # Legal placement
 detailed_placement

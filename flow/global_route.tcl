@@ -51,12 +51,7 @@ global_route -congestion_iterations 50 -congestion_report_file build/flow/report
   -allow_congestion -verbose
 set overflow_lines [report_markers build/flow/reports/congestion.rpt]
 puts "global route: $overflow_lines congested edges"
-
-# Timing on the routed estimate
-# There is no repair here. With M2 and M3 reserved as above, the incremental global route after a
-# repair stops with GRT-0228 (an edge usage of 65534, an underflow), also with the clock-tree cells
-# held in place, and a second full route after the repair read 100 ps worse than the first. What
-# the estimate shows is left to the ECO on extracted wires.
+# Timing and slew on the routed estimate
 proc report_routed_timing {stage} {
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -65,9 +60,53 @@ proc report_routed_timing {stage} {
     $stage $setup_wns $setup_tns $hold_wns]
   return $setup_wns
 }
+proc count_slew_misses {report} {
+  report_check_types -max_slew -violators -digits 1 > $report
+  set file [open $report]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $file]]
+  close $file
+  return $count
+}
 estimate_parasitics -global_routing
-set setup_wns [report_routed_timing "global route"]
+report_routed_timing "global route"
+puts "global route: [count_slew_misses build/flow/reports/global_route_slew_before.rpt] pins over their slew limit"
+
+# Slew repair on the routed estimate
+# The incremental global route after a repair stops with GRT-0228, an edge usage of 65534. The
+# router's 2D rip-up refunds a net with a non-default rule by a different amount than it charged,
+# and the clock nets carry one, so the usage count wraps. The repaired netlist is routed again
+# from the start instead. Only the new and resized cells move in the legalization.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "global route repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+
+global_route -congestion_iterations 50 -congestion_report_file build/flow/reports/congestion.rpt \
+  -allow_congestion -verbose
+set overflow_lines [report_markers build/flow/reports/congestion.rpt]
+puts "global route: $overflow_lines congested edges after the repair"
+estimate_parasitics -global_routing
+set setup_wns [report_routed_timing "repaired global route"]
+puts "repaired global route: [count_slew_misses build/flow/reports/global_route_slew.rpt] pins over their slew limit"
 report_placed_timing build/flow/reports/global_route_timing.rpt
+
 
 write_db build/flow/global_route.odb
 
