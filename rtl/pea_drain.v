@@ -116,7 +116,7 @@ module pea_drain #(
   assign tree_done = done_q;
 
   // Normalizers
-  function [15:0] normalize;
+  function automatic [15:0] normalize;
     input [23:0] sum;
     input [4:0]  shift;
     reg signed [23:0] sum_signed;

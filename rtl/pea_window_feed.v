@@ -47,10 +47,10 @@ module pea_window_feed #(
   wire [7:0]  read_address_q [0:7];
   wire [7:0]  tag_q [0:7];
 
-  integer bank;
-
   // A bank read in the previous step is still on its way to the tag, so the request register stands in.
-  always @(*) begin
+  always @(*) begin : bank_requests
+    integer bank;
+
     for (bank = 0; bank < 8; bank = bank + 1) begin
       if (step_horizontal) begin
         bank_address[8*bank +: 8] = {step_y[4:3] + {1'b0, bank[2:0] < step_y[2:0]}, column_x[8:3]};
@@ -220,7 +220,9 @@ module pea_window_feed #(
   reg [2:0]  row_bank;
   reg [63:0] column_pixels;
 
-  always @(*) begin
+  always @(*) begin : column_select
+    integer bank;
+
     for (bank = 0; bank < 8; bank = bank + 1) begin
       bank_byte[8*bank +: 8] = bank_word[bank][8*select_byte +: 8];
     end
@@ -239,7 +241,9 @@ module pea_window_feed #(
   reg  [2:0]  row_byte;
   reg  [63:0] row_pixels;
 
-  always @(*) begin
+  always @(*) begin : row_select
+    integer bank;
+
     for (bank = 0; bank < 8; bank = bank + 1) begin
       if (bank[2:0] < select_offset)
         row_merged[8*bank +: 8] = upper_word[8*bank +: 8];
