@@ -332,6 +332,6 @@ The RTL is frozen at commit 99f30e8, which made the control-clock divider run fr
      - Reason
    * - 39eb31b
      - The window feed's three combinational blocks each declare their own loop index instead of sharing the module's ``integer bank``, and the drain's ``normalize`` function is automatic.
-     - Read by Yosys's SystemVerilog frontend (``read_slang``, the ORFS ``slang`` option), the frozen RTL gave 109 "multiple conflicting drivers" warnings, 32 on ``bank`` and 77 on the static locals of ``normalize``, which all eight normalizers call. The Verilog reader that ``make synth`` uses gave none.
+     - Checked by Yosys straight after elaboration with its SystemVerilog reader (``read_slang``, ``proc``, ``check``), the frozen RTL gave 109 "multiple conflicting drivers" warnings, 32 on ``bank`` and 77 on the static locals of ``normalize``, which all eight normalizers call. ``make synth`` printed none. Its Verilog reader does not give these variables several drivers, and with the ORFS ``slang`` option the unused variables are removed before the synthesis script's own check.
 
-The change leaves the logic as it was. ``scripts/rtl_equiv.sh 99f30e8 pea_window_feed`` and the same for ``pea_drain`` prove each module equal to the frozen one with Yosys's equivalence passes, at ``COLUMNS = 6`` and 8, and a mutant of either module fails the script. ``make synth`` gives 74,441 cells before and after, with netlists that differ only in source line attributes, and ``read_slang`` gives no such warning on the new RTL. The design, bench, coverage and mutant checks of sign-off pass on it.
+The change leaves the logic as it was. ``scripts/rtl_equiv.sh 99f30e8 pea_window_feed`` and the same for ``pea_drain`` prove each module equal to the frozen one with Yosys's equivalence passes, at ``COLUMNS = 6`` and 8, and a mutant of either module fails the script. ``make synth`` gives 74,441 cells before and after, with netlists that differ only in source line attributes, and the check after ``read_slang`` gives no warning on the new RTL. The design, bench, coverage and mutant checks of sign-off pass on it.
