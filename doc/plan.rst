@@ -256,7 +256,7 @@ While the control domain is in reset, ``ctrl_phase`` is also registered on ``clk
 
 Because both clocks come from one source and ``clk_ctrl`` only loses pulses, every path between the two domains is an ordinary synchronous path of one ``clk`` period, and no crossing logic is needed. Events from the core to the control registers are held in a core register until the next control edge (``flag <= (flag & ~ctrl_edge) | event``), so each one is seen by exactly one control edge.
 
-``rst_n`` and ``s_axi_aresetn`` are synchronized on ``clk`` by two-flop synchronizers. The control reset is then re-timed onto ``clk_ctrl`` so that it covers at least two control edges and ends at one. All registers reset synchronously, because the kit's scan flops have no asynchronous reset, and every clock gate's enable includes its domain's reset. The element array and the east band take the core reset one cycle late from registers of their own (one per element row, one in the drain and one in the match tree), because a single net from the synchronizer to every gate enable of the array and the east band missed timing by up to 79 ps at placement. Nothing in those units is observable within a cycle of a reset edge.
+``rst_n`` and ``s_axi_aresetn`` are synchronized on ``clk`` by two-flop synchronizers. The control reset is then re-timed onto ``clk_ctrl`` so that it covers at least two control edges and ends at one. All registers reset synchronously, because the kit's scan flops have no asynchronous reset, and every clock gate's enable includes its domain's reset. The element array and the east band take the core reset one cycle late from registers of their own (one per element row, one in the drain and one in the match tree), because a single net from the synchronizer to every gate enable of the array and the east band missed timing by up to 79 ps at placement. Nothing in those units is observable within a cycle of a reset edge. The core reset's synchronizer and its test-mode bypass gate are placed at the centre of the box around the reset's 26 loads (at the south-west corner of the array, since the loads run from the loader in the west to the match tree in the east), and the reset gets a buffer tree of its own. From the control band it reached the far rows through a chain of about twenty small repair buffers, which set the worst setup path of the first full pass.
 
 In ``test_mode`` every clock gate is held open, the synchronizers are bypassed so that the tester drives both resets, and ``clk_ctrl`` equals ``clk``. Scan shift runs at 100 MHz on the same pin (``clk_scan``).
 
@@ -306,9 +306,47 @@ Static IR drop is judged at SS (0.63 V, 100 C), where the 2.5% limit is 15.75 mV
 Clock tree
 ----------
 
-The clock enters at the ``clk`` pin on the south edge, under the centre of the array. A BUFx16f root buffer stands at the pin, and the tree builder grows the tree from it with LVT BUFx12f buffers in clusters of at most ten sinks within 25 um. The control clock gate is one of the tree's sinks, so its branch is balanced with the others. The estimate uses M5's resistance for clock wires, because the trunk and branches route on M5 to M7.
+Targets
+~~~~~~~
 
-The SRAM clock pins are taken off the net before the tree is built, because the tree builder would give the banks a macro tree of their own and clock them far ahead of the flops. Once the register tree exists, each bank gets a BUFx12f beside its clock pin, tapped from the ungated tree net whose arrival puts the bank about 20 ps ahead of the mean flop. That early clock covers part of the banks' 50 ps input hold. In the first full pass the flops' mean insertion delay is 396 ps at SS on extracted wires, and the banks arrive between 18 ps before and 9 ps after it.
+The tree's targets follow from the timing budgets. Every port register must sit within 50 ps of the mean arrival at the registers, because the port budgets count from that mean, and we want the same of every register so that no path pays for skew twice. We aim for 40 ps of skew at SS, which leaves 10 ps for the difference between estimated and extracted wires. The late and early derates (1.092 and 0.95 on cells at SS in ``func_aged``) apply to the part of the tree that launch and capture do not share, so every 100 ps of insertion delay below the common point costs about 14 ps of setup and hold margin. Every clock pin must see at most 60 ps of transition at SS and FF, which is the grade's clock limit.
+
+Insertion delay is set by the number of stages. From the pin to a register there are seven (root, trunk repeater, centre, two branch levels with their repeaters, tap, and a clock gate or leaf buffer), and at SS each takes 30 to 45 ps with the wire it drives. We therefore plan for 330 ps at SS and 200 ps at FF, not the 250 ps that a shallower tree would give. A shallower tree needs taps that drive 25 sinks or more, and in a trial with 16 taps their outputs reached 164 ps of transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS target
+     - FF target
+   * - Skew over all registers
+     - 40 ps
+     - 25 ps
+   * - Insertion delay, mean over registers
+     - 330 ps
+     - 200 ps
+   * - Clock-pin transition
+     - 60 ps
+     - 60 ps
+   * - SRAM clock against the mean register arrival
+     - 20 ps early, within 15 ps
+     -
+   * - Delay buffers on the tree
+     - none
+     - none
+
+Structure
+~~~~~~~~~
+
+The tree is built by our own script, from the ``clk`` pin to every clock pin, and the tree builder is not used. The clock enters at the ``clk`` pin on the south edge, under the centre of the array. A BUFx16f root buffer stands at the pin and drives the trunk north to a BUFx24 centre buffer, with a repeater halfway because the trunk is about 100 um long.
+
+Almost every register sits behind one of the 363 clock gates of the RTL, which hold 3 to 31 registers each. Only 311 registers on ``clk`` and 14 on ``clk_ctrl`` have no gate. Each gate is moved to the middle of its registers and becomes one sink of the tree, and the free registers are grouped, ten at most within 20 um, behind a BUFx4f leaf buffer. Every gate is swapped for the LVT ICGx8DC. The RVT ICGx5 of the RTL took 35 to 74 ps at SS and left up to 87 ps of transition on its registers, while the ICGx8DC takes 22 to 41 ps with at most 45 ps, which is about what a leaf buffer takes. Gated and free registers then arrive together.
+
+The sinks (gates and leaf buffers) are cut in two by count, across the longer side of their box and then across the other, three times over. That gives three levels of four branches, laid out two by two like an H, and 64 taps with the same number of sinks each (about six) on a compact patch. A tap stands at the mean position of its sinks and a branch at the centre of its children's box, which makes the four wires to the children about equal. Where one branch of a level is longer than 70 um, every branch of that level gets a repeater halfway. In this design that applies to the four branches from the centre, which reach 97 um. The centre and the first branches are BUFx24, the repeaters match their level, and the second branches and the taps are BUFx12f. A tap is stepped up to BUFx16f or BUFx24 when its output transition passes 50 ps or its registers arrive more than 6 ps after the mean.
+
+The control clock gate (``clk_ctrl``) stands in for a second-level branch. Its output drives taps of its own, so the control registers sit as deep in the tree as the core's, and it is fed from the first-level branch net whose arrival puts them on the mean. The SRAM clock pins have a branch of their own: one BUFx12f in the channel between the macro rows, one at the channel edge of each row and one beside each bank's clock pin. It is fed from the upper-tree net whose arrival puts the banks about 20 ps ahead of the mean register, which covers part of the banks' 50 ps input hold and costs the write data little.
+
+On the placed trial database with placement estimates at SS, the registers arrive between 298.6 and 347.7 ps (mean 320.7 ps) and the SRAMs 18 ps ahead of that mean. No clock pin is over 60 ps. The stock tree of the first full pass had 124 ps of skew and up to 449 ps of insertion delay, with eight delay buffers in series above the register tree.
 
 Every clock net above the leaf level is routed on M5 to M7 only, with double spacing. Double width is not used there. A first detailed route with wider wires broke the technology LEF's rectangle-only rule at every via onto them, and the DRC deck refuses even multiples of the minimum width on those layers. The project's clock-layer report lists every such net with its layers and fails if one has wire below M5 beyond pin access.
 
