@@ -109,3 +109,38 @@ Minor findings
      - Minor
      - The project's clock-tree report measures the transition at every clock pin at SS and at FF on extracted parasitics and fails above 60 ps.
      - ``make backend-checks`` (clock-tree report at each corner) and its negative test at each corner
+
+Clock tree and core reset placement
+-----------------------------------
+
+The scripted clock tree and the new place of the core reset synchronizer were reviewed before the full build by a reviewer who had no part in them and was given the requirements, the plan and the change. The reviewer ran the first draft of the clock-tree script on a copy of the placed database and read the placement run that carried the reset change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - Ref.
+     - Finding and failing case
+     - Class
+     - Fix
+     - Covered by
+   * - DR-17
+     - The first draft planned about 100 flops a tap and allowed one clock gate on ``clk``. The netlist has 341 gates on ``clk`` (5 to 31 registers each) and 23 more behind the control gate, and only 311 registers without a gate, so the script stopped at its first check.
+     - Serious
+     - Gates and leaf buffers for the free registers are the sinks that the partition splits. Each gate moves to the middle of its registers, and the control gate heads a domain with taps of its own.
+     - The clock-tree stage on the placed database (``cts_arrivals.rpt``)
+   * - DR-18
+     - Nothing balanced gated against free registers or the control domain against the core. A gate at SS took 35 to 74 ps against a leaf buffer's 33, and the control registers sat one gate deeper than the rest.
+     - Serious
+     - Every gate is the LVT ICGx8DC (22 to 41 ps). The control gate and the SRAM branch are fed from the upper-tree net whose measured arrival puts their registers on target, and late or slow taps are stepped up a size.
+     - Arrivals by group in ``cts_arrivals.rpt`` and ``make clock-tree`` at SS and FF
+   * - DR-19
+     - The SRAM branch had no mechanism for its 20 ps offset, and its two row buffers were split by x, so each served banks of both rows and stood inside a macro.
+     - Serious
+     - The banks are split by row, the row buffers stand in the channel between the rows, and the branch's source is chosen from the measured arrivals.
+     - SRAM line of ``cts_arrivals.rpt`` and the SRAM clock figure of ``make clock-tree``
+   * - DR-20
+     - Moving the core reset synchronizer to the middle of the array made placed timing worse (WNS from -23.0 to -71.1 ps). The reset has 26 loads, from the loader at x = 30 um to the match tree at x = 247 um, and repair strung 26 small buffers from the array to the loader.
+     - Serious
+     - The synchronizer stands at the centre of the box around its loads, and the reset gets a buffer tree of its own with BUFx12f branches.
+     - Placed timing of the full run and ``make reset-check``
