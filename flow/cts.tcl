@@ -325,12 +325,12 @@ foreach cluster $control_taps location $tap_locations {
   incr index
 }
 
-# SRAM branch
-# The macro field gets a branch of its own: one buffer in the channel between the macro rows, one
-# at the channel edge of each row and one beside each bank's clock pin. Its source is chosen below
-# from the arrivals.
+# SRAM branches
+# The banks are split by row and each row in two, and each group of two or three banks gets a
+# buffer in the channel between the macro rows, fed from the nearest second-level branch, with one
+# more beside each bank's clock pin. The banks then sit as deep in the tree as the registers. A
+# single row buffer for five banks left 100 ps at the far bank buffers in a trial.
 set macro_pins [lmap iterm [dict get $core_sinks srams] {concat [pin_centre $iterm] sram $iterm}]
-set rows [split_by_count [lsort -integer -index 1 $macro_pins]]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set channel_y0 [$core yMin]
 set channel_y1 [$core yMax]
@@ -342,16 +342,20 @@ foreach point $macro_pins {
     set channel_y1 [expr {min($channel_y1, [$box yMin])}]
   }
 }
-set field_x [lindex [box_centre $macro_pins] 0]
-set field_net [add_buffer clk_macro BUFx12f_ASAP7_75t_L $centre_net $field_x [expr {($channel_y0 + $channel_y1) / 2}]]
-foreach row $rows side {south north} row_y [list [expr {$channel_y0 + 3 * $dbu}] [expr {$channel_y1 - 3 * $dbu}]] {
-  set row_net [add_buffer clk_macro_$side BUFx12f_ASAP7_75t_L $field_net [lindex [box_centre $row] 0] $row_y]
-  foreach point $row {
-    lassign $point x y kind iterm
-    set inst [$iterm getInst]
-    set offset [expr {[$inst getOrient] eq "MY" ? 2500 : -2500}]
-    set name [string map {/ _ [ "" ] "" . _ \\ ""} [$inst getName]]_clk
-    $iterm connect [add_buffer $name BUFx12f_ASAP7_75t_L $row_net [expr {$x + $offset}] $y]
+set sram_groups {}
+foreach row [split_by_count $macro_pins 1] row_y [list [expr {$channel_y0 + 3 * $dbu}] [expr {$channel_y1 - 3 * $dbu}]] {
+  foreach group [split_by_count $row 0] {
+    set name clk_macro_[llength $sram_groups]
+    set group_x [lindex [box_centre $group] 0]
+    set group_net [add_buffer $name BUFx12f_ASAP7_75t_L [nearest_net [dict get $level_nets 1] $group_x $row_y] $group_x $row_y]
+    foreach point $group {
+      lassign $point x y kind iterm
+      set inst [$iterm getInst]
+      set offset [expr {[$inst getOrient] eq "MY" ? 2500 : -2500}]
+      set bank [string map {/ _ [ "" ] "" . _ \\ ""} [$inst getName]]_clk
+      $iterm connect [add_buffer $bank BUFx12f_ASAP7_75t_L $group_net [expr {$x + $offset}] $y]
+    }
+    lappend sram_groups [list $group_net [lmap point $group {pin_name [lindex $point 3]}]]
   }
 }
 global_connect
@@ -384,38 +388,6 @@ set core_flops [lmap iterm [dict get $core_sinks flops] {pin_name $iterm}]
 set control_flops [lmap iterm [dict get $control_sinks flops] {pin_name $iterm}]
 set all_flops [concat $core_flops $control_flops $gated_flops]
 set sram_pins [lmap iterm [dict get $core_sinks srams] {pin_name $iterm}]
-
-# Sources of the SRAM branch and the control gate
-# Each moves to the upper-tree net whose arrival puts its sinks nearest to their target: the banks
-# 20 ps ahead of the mean flop, the control registers on it. A longer feed counts 0.1 ps a micron
-# of extra delay and 0.05 ps a micron of penalty.
-set control_group [concat $control_flops [lmap flop $gated_flops {expr {[string match u_ctrl_regs/* $flop] ? $flop : [continue]}}]]
-proc choose_source {iterm group target} {
-  global upper_nets dbu
-  set start [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-  set delay [expr {[lindex [arrival_stats $group] 1] - $start}]
-  lassign [[$iterm getInst] getLocation] sink_x sink_y
-  set best ""
-  foreach net $upper_nets {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set reach [expr {double(abs($x - $sink_x) + abs($y - $sink_y)) / $dbu}]
-    set expected [expr {[driver_arrival $net] + $delay + 0.1 * $reach}]
-    set score [expr {abs($expected - $target) + 0.05 * $reach}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $expected]
-    }
-  }
-  lassign $best score source expected
-  $iterm connect $source
-  return [list [$source getName] $expected]
-}
-set flop_mean [lindex [arrival_stats $all_flops] 1]
-set field_input [[[$field_net getFirstOutput] getInst] findITerm A]
-lassign [choose_source $field_input $sram_pins [expr {$flop_mean - 20.0}]] source expected
-puts [format "sram branch: from %s, expected %.1f ps against a flop mean of %.1f ps" $source $expected $flop_mean]
-lassign [choose_source [$control_gate findITerm CLK] $control_group $flop_mean] source expected
-puts [format "control gate: from %s, expected %.1f ps against a flop mean of %.1f ps" $source $expected $flop_mean]
-estimate_parasitics -placement
 
 # Tap sizes
 # A tap steps one size up when its output transition is over 50 ps or its registers are more than
@@ -454,6 +426,42 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   lassign [arrival_stats $all_flops] low mean high
   puts [format "tap sizes, round %d: %d taps resized, registers %.1f to %.1f ps" $round $moved $low $high]
+}
+
+# Source of the control gate
+# The gate moves to the upper-tree net whose arrival puts its registers nearest to the mean flop.
+# Only nets driven within 50 um are candidates, since a longer feed breaks the 60 ps clock
+# transition, and a feed counts 0.1 ps a micron of extra delay.
+set control_group [concat $control_flops [lmap flop $gated_flops {expr {[string match u_ctrl_regs/* $flop] ? $flop : [continue]}}]]
+proc choose_source {iterm group target} {
+  global upper_nets dbu
+  set start [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  set delay [expr {[lindex [arrival_stats $group] 1] - $start}]
+  lassign [[$iterm getInst] getLocation] sink_x sink_y
+  set best ""
+  foreach net $upper_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set reach [expr {double(abs($x - $sink_x) + abs($y - $sink_y)) / $dbu}]
+    if {$reach > 50.0} continue
+    set expected [expr {[driver_arrival $net] + $delay + 0.1 * $reach}]
+    set score [expr {abs($expected - $target)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $expected]
+    }
+  }
+  if {$best eq ""} {
+    error "no upper-tree net is driven within 50 um of [pin_name $iterm]"
+  }
+  lassign $best score source expected
+  $iterm connect $source
+  return [list [$source getName] $expected]
+}
+# Twice, because the delay below the gate is read again with the first choice in place.
+for {set round 0} {$round < 2} {incr round} {
+  set flop_mean [lindex [arrival_stats $all_flops] 1]
+  lassign [choose_source [$control_gate findITerm CLK] $control_group $flop_mean] source expected
+  puts [format "control gate: from %s, expected %.1f ps against a flop mean of %.1f ps" $source $expected $flop_mean]
+  estimate_parasitics -placement
 }
 
 set report [open build/flow/reports/cts_arrivals.rpt w]

@@ -49,7 +49,7 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      -
      -
      -
-     - 74,456 synthesized
+     - 74,486 synthesized
      - placement_reset_fanout.rst
    * - 3ef50db release flow, placement
      - placement (timing driven)

@@ -141,6 +141,34 @@ dict for {unit values} $units {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 puts $report ""
+set counts [dict create "clock-tree buffers" 0 "clock gates" 0 "delay buffers" 0 "hold buffers" 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    dict incr counts "clock gates"
+  } elseif {[string match delaybuf* $name]} {
+    dict incr counts "delay buffers"
+  } elseif {[string match hold* $name]} {
+    dict incr counts "hold buffers"
+  } elseif {[string match clk*_buffer $name] || [string match clkbuf* $name]} {
+    dict incr counts "clock-tree buffers"
+  }
+}
+dict for {kind count} $counts {
+  puts $report [format "%-34s %8d" $kind $count]
+}
+set worst_transition 0.0
+foreach name [dict keys [clock_tree_nets]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    set transition [get_property $pin slew_max]
+    if {[string is double -strict $transition]} {
+      set worst_transition [expr {max($worst_transition, $transition)}]
+    }
+  }
+}
+puts $report [format "%-34s %8.1f ps" "worst clock-pin transition" $worst_transition]
+puts $report ""
 puts $report "Clock pins over the [format %.0f $max_transition] ps transition limit: [llength $slow_edges]"
 foreach line [lrange $slow_edges 0 19] {
   puts $report "  $line"
