@@ -329,7 +329,7 @@ Insertion delay is set by the number of stages. From the pin to a register there
      - 60 ps
      - 60 ps
    * - SRAM clock against the mean register arrival
-     - 20 ps early, within 15 ps
+     - within 20 ps
      -
    * - Delay buffers on the tree
      - none
@@ -344,9 +344,9 @@ Almost every register sits behind one of the 363 clock gates of the RTL, which h
 
 The sinks (gates and leaf buffers) are cut in two by count, across the longer side of their box and then across the other, three times over. That gives three levels of four branches, laid out two by two like an H, and 64 taps with the same number of sinks each (about six) on a compact patch. A tap stands at the mean position of its sinks and a branch at the centre of its children's box, which makes the four wires to the children about equal. Where one branch of a level is longer than 70 um, every branch of that level gets a repeater halfway. In this design that applies to the four branches from the centre, which reach 97 um. The centre and the first branches are BUFx24, the repeaters match their level, and the second branches and the taps are BUFx12f. A tap is stepped up to BUFx16f or BUFx24 when its output transition passes 50 ps or its registers arrive more than 6 ps after the mean.
 
-The control clock gate (``clk_ctrl``) stands in for a second-level branch. Its output drives taps of its own, so the control registers sit as deep in the tree as the core's, and it is fed from the first-level branch net whose arrival puts them on the mean. The SRAM clock pins have a branch of their own: one BUFx12f in the channel between the macro rows, one at the channel edge of each row and one beside each bank's clock pin. It is fed from the upper-tree net whose arrival puts the banks about 20 ps ahead of the mean register, which covers part of the banks' 50 ps input hold and costs the write data little.
+The control clock gate (``clk_ctrl``) stands in for a second-level branch. Its output drives taps of its own, so the control registers sit as deep in the tree as the core's, and it is fed from the first-level branch net, driven within 50 um, whose arrival puts them nearest to the mean. The SRAM clock pins have branches of their own. The banks are split by row and each row in two, and each group of two or three banks gets a BUFx12f in the channel between the macro rows, fed from the nearest second-level branch, with one more BUFx12f beside each bank's clock pin. The banks then sit as deep in the tree as the registers. We first planned them 20 ps early, to cover part of their 50 ps input hold, but no feed point gives that offset without loading an upper branch past the 60 ps transition limit, so hold repair covers the SRAM inputs instead. A single buffer for a row of five banks left 100 ps at the far bank buffers in a trial.
 
-On the placed trial database with placement estimates at SS, the registers arrive between 298.6 and 347.7 ps (mean 320.7 ps) and the SRAMs 18 ps ahead of that mean. No clock pin is over 60 ps. The stock tree of the first full pass had 124 ps of skew and up to 449 ps of insertion delay, with eight delay buffers in series above the register tree.
+On the placed database of the full run with placement estimates at SS, the trial gave registers between 302.5 and 347.7 ps (45.2 ps of skew, mean 319.1 ps), banks between 11 ps before and 16 ps after that mean, and no clock pin over 60 ps (worst 58.9 ps). The stock tree of the first full pass had 124 ps of skew and up to 449 ps of insertion delay, with eight delay buffers in series above the register tree.
 
 Every clock net above the leaf level is routed on M5 to M7 only, with double spacing. Double width is not used there. A first detailed route with wider wires broke the technology LEF's rectangle-only rule at every via onto them, and the DRC deck refuses even multiples of the minimum width on those layers. The project's clock-layer report lists every such net with its layers and fails if one has wire below M5 beyond pin access.
 
