@@ -346,7 +346,7 @@ The sinks (gates and leaf buffers) are cut in two by count, across the longer si
 
 The control clock gate (``clk_ctrl``) stands in for a second-level branch. Its output drives taps of its own, so the control registers sit as deep in the tree as the core's, and it is fed from the first-level branch net, driven within 50 um, whose arrival puts them nearest to the mean. The SRAM clock pins have branches of their own. The banks are split by row and each row in two, and each group of two or three banks gets a BUFx12f in the channel between the macro rows, fed from the nearest second-level branch, with one more BUFx12f beside each bank's clock pin. The banks then sit as deep in the tree as the registers. We first planned them 20 ps early, to cover part of their 50 ps input hold, but no feed point gives that offset without loading an upper branch past the 60 ps transition limit, so hold repair covers the SRAM inputs instead. A single buffer for a row of five banks left 100 ps at the far bank buffers in a trial.
 
-On the placed database of the full run with placement estimates at SS, the trial gave registers between 302.5 and 347.7 ps (45.2 ps of skew, mean 319.1 ps), banks between 11 ps before and 16 ps after that mean, and no clock pin over 60 ps (worst 58.9 ps). The stock tree of the first full pass had 124 ps of skew and up to 449 ps of insertion delay, with eight delay buffers in series above the register tree.
+On a trial placement with placement estimates at SS, the script gave registers between 302.5 and 347.7 ps (45.2 ps of skew, mean 319.1 ps), banks between 11 ps before and 16 ps after that mean, and no clock pin over 60 ps (worst 58.9 ps). The stock tree of the first full pass had 124 ps of skew and up to 449 ps of insertion delay, with eight delay buffers in series above the register tree.
 
 Every clock net above the leaf level is routed on M5 to M7 only, with double spacing. Double width is not used there. A first detailed route with wider wires broke the technology LEF's rectangle-only rule at every via onto them, and the DRC deck refuses even multiples of the minimum width on those layers. The project's clock-layer report lists every such net with its layers and fails if one has wire below M5 beyond pin access.
 
