@@ -11,7 +11,7 @@ $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/
 
 $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(STAGE_TIME) $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
-	grep -h "^clock sinks\|^tap means\|^sram branch" $(LOGS)/cts.log
+	grep -h "^clock tree: 64\|^clock arrival at SS, all\|^clock arrival at SS, SRAM" $(LOGS)/cts.log
 
 cts: $(FLOW)/cts.odb
 
