@@ -99,4 +99,5 @@ backend-negative: $(FLOW)/final.odb
 backend-images: $(FLOW)/global_route.odb $(FLOW)/final.odb
 	VIEW=congestion xvfb-run -a $(OPENROAD) flow/images.tcl > $(LOGS)/images.log 2>&1 || { tail -20 $(LOGS)/images.log; exit 1; }
 	VIEW=layout xvfb-run -a $(OPENROAD) flow/images.tcl >> $(LOGS)/images.log 2>&1 || { tail -20 $(LOGS)/images.log; exit 1; }
+	VIEW=clock xvfb-run -a $(OPENROAD) flow/images.tcl >> $(LOGS)/images.log 2>&1 || { tail -20 $(LOGS)/images.log; exit 1; }
 	grep -h "^wrote" $(LOGS)/images.log

@@ -1,4 +1,4 @@
-# Pictures for the run record: the global route's congestion map and the routed layout
+# Pictures for the run record: the global route's congestion map, the routed layout and the clock tree
 
 set view [expr {[info exists env(VIEW)] ? $env(VIEW) : "layout"}]
 switch $view {
@@ -26,6 +26,25 @@ switch $view {
       gui::set_display_controls "Nets/Power" visible false
       gui::set_display_controls "Nets/Ground" visible false
       gui::set_display_controls "Instances/Physical/*" visible false
+    }
+  }
+  clock {
+    # Layout with the clock nets alone, and the clock-tree viewer's latency picture at SS.
+    source flow/kit.tcl
+    read_db [expr {[info exists env(DATABASE)] ? $env(DATABASE) : "build/flow/final.odb"}]
+    read_slow_corner
+    set_estimate_rc
+    set ::clock_tree_built 1
+    read_constraints constraints/func_aged.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set image build/flow/reports/clock_layout.png
+    set setup {
+      gui::set_display_controls "Nets/*" visible false
+      gui::set_display_controls "Nets/Clock" visible true
+      gui::set_display_controls "Instances/StdCells/*" visible false
+      gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+      save_clocktree_image -width 900 -height 500 -clock clk build/flow/reports/clock_tree.png
     }
   }
   default {
