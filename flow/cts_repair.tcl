@@ -35,6 +35,16 @@ report_corner_slacks "after setup repair"
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 report_corner_slacks "after hold repair"
 
+# Hold on the scan hops
+# The functional constraints hold scan_en low, which leaves the scan inputs' hold checks out of the
+# repair above. It runs again with scan_en high, which times exactly those hops; the shift modes
+# clock the same tree, and hold does not depend on the period. On the trial tree the hops between
+# clk and clk_ctrl registers missed hold by up to 9 ps at FF before this step.
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+report_corner_slacks "after scan hold repair"
+set_case_analysis 0 [get_ports scan_en]
+
 # Slew of the hold buffers' nets
 # Hold buffers are small cells, and some land on the long window-feed nets. A first pass without
 # this step left 603 pins over 100 ps at SS after routing, most of them there.
