@@ -3,7 +3,7 @@
 
 STAGE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/backend_times.log
 
-.PHONY: cts cts_repair global_route route eco finish backend backend-checks clock-layers clock-tree vt-share pin-order backend-negative backend-images
+.PHONY: cts cts_repair global_route route eco finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings backend-negative backend-images
 
 # Clock tree
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
@@ -69,7 +69,7 @@ backend: finish backend-checks
 
 # Checks on the routed database
 # One target each, so that make -k runs every check after a miss.
-backend-checks: clock-layers clock-tree vt-share pin-order
+backend-checks: clock-layers clock-tree vt-share pin-order scan-crossings
 
 clock-layers: $(FLOW)/final.odb
 	$(OPENROAD) scripts/clock_layers.tcl > $(LOGS)/clock_layers.log 2>&1 || { tail -3 $(LOGS)/clock_layers.log; exit 1; }
@@ -90,6 +90,10 @@ vt-share: $(FLOW)/final.odb
 pin-order: $(FLOW)/final.odb
 	$(OPENROAD) scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -3 $(LOGS)/pin_order.log; exit 1; }
 	grep -h "^pin order" $(LOGS)/pin_order.log
+
+scan-crossings: $(FLOW)/final.odb
+	$(OPENROAD) scripts/scan_crossings.tcl > $(LOGS)/scan_crossings.log 2>&1 || { tail -3 $(LOGS)/scan_crossings.log; exit 1; }
+	grep -h "^scan crossings" $(LOGS)/scan_crossings.log
 
 # Each check must refuse a bad input
 backend-negative: $(FLOW)/final.odb

@@ -10,6 +10,7 @@ set mode [expr {[info exists env(MODE)] ? $env(MODE) : "func_aged"}]
 if {$mode ni {func func_aged}} {
   error "MODE must be func or func_aged, not $mode"
 }
+set min_slack [expr {[info exists env(MIN_HOLD_SLACK)] ? $env(MIN_HOLD_SLACK) : 0.0}]
 
 read_db $database
 read_fast_corner
@@ -96,6 +97,7 @@ proc hold_slack {pin} {
 set crossings 0
 set crossing_cells 0
 set worst_crossing ""
+set worst_hop ""
 set hops 0
 set shift_hold_cells 0
 set lines {}
@@ -104,6 +106,10 @@ foreach inst [$block getInsts] {
   lassign [hop [$inst findITerm SI]] source cells
   if {$source eq ""} continue
   incr hops
+  set slack [hold_slack "[$inst getName]/SI"]
+  if {$worst_hop eq "" || $slack < [lindex $worst_hop 0]} {
+    set worst_hop [list $slack [$source getName] [$inst getName]]
+  }
   set held [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] hold*]]
   incr shift_hold_cells $held
   set from [domain $source]
@@ -111,7 +117,6 @@ foreach inst [$block getInsts] {
   if {$from eq $to} continue
   incr crossings
   incr crossing_cells [llength $cells]
-  set slack [hold_slack "[$inst getName]/SI"]
   if {$worst_crossing eq "" || $slack < [lindex $worst_crossing 0]} {
     set worst_crossing [list $slack [$source getName] [$inst getName]]
   }
@@ -140,6 +145,9 @@ puts $report [format "%-44s %8d" "hold buffers on functional paths" [expr {$hold
 if {$worst_crossing ne ""} {
   puts $report [format "%-44s %8.1f ps (%s to %s)" "worst hold slack on a crossing hop" {*}$worst_crossing]
 }
+if {$worst_hop ne ""} {
+  puts $report [format "%-44s %8.1f ps (%s to %s)" "worst hold slack on any scan hop" {*}$worst_hop]
+}
 puts $report ""
 puts $report "Crossing hops"
 foreach line $lines {
@@ -151,7 +159,8 @@ puts [read [open $report_file]]
 if {!$hops} {
   error "no scan hop found"
 }
-if {$worst_crossing ne "" && [lindex $worst_crossing 0] < 0} {
-  error [format "scan crossings ($mode, scan_en high): hold misses by %.1f ps" [lindex $worst_crossing 0]]
+if {[lindex $worst_hop 0] < $min_slack} {
+  error [format "scan crossings ($mode, scan_en high): hold misses by %.1f ps against %.1f ps" [lindex $worst_hop 0] $min_slack]
 }
-puts [format "scan crossings ($mode, scan_en high): %d hops, worst hold %.1f ps, PASS" $crossings [lindex $worst_crossing 0]]
+puts [format "scan crossings ($mode, scan_en high): %d hops, %d between clk and clk_ctrl, worst hold %.1f ps (%.1f on a crossing), PASS" \
+  $hops $crossings [lindex $worst_hop 0] [expr {$worst_crossing eq "" ? "inf" : [lindex $worst_crossing 0]}]]

@@ -47,4 +47,8 @@ expect_refusal vt_share "over 1.0%" \
 expect_refusal pin_order "is on the south edge" \
   DATABASE=$database EMPTY_EDGES=south REPORT=$work/pin_order.txt $openroad scripts/pin_order.tcl
 
+# A hold margin that no scan hop has
+expect_refusal scan_crossings "hold misses by" \
+  DATABASE=$database MIN_HOLD_SLACK=1000 REPORT=$work/scan_crossings.rpt $openroad scripts/scan_crossings.tcl
+
 exit $failures
