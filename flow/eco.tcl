@@ -43,8 +43,14 @@ global_route -start_incremental
 # The first sign-off run found 603 pins over 100 ps at SS, most on window-feed nets whose routes
 # came out longer than their placement estimate, and 42 clock pins over 60 ps behind long clock
 # wires. repair_design estimates the nets that it changes, which is close enough for a slew repair.
+# scan_en and test_mode are constant under the functional case analysis, so repair_design leaves
+# their nets alone, while the shift modes judge their slew too. The case analysis is lifted for
+# the repair. The global route estimate of the first scripted-tree run left the test-mode select
+# of the core reset at 196 ps and three scan_en tree buffers at up to 105 ps.
 repair_clock_nets
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
