@@ -3,16 +3,21 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-set_max_transition 100 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+# Automotive grade
+source constraints/grade.tcl
+
+set_max_transition $grade(data_transition) [current_design]
+set_max_transition -clock_path $grade(clock_transition) [all_clocks]
 
 # Derates
+set cell_late [expr {$aged ? $grade(cell_late_aged) : $grade(cell_late)}]
+set sram_late [expr {$aged ? $grade(sram_late_aged) : $grade(sram_late)}]
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -early $grade(cell_early)
 set_timing_derate -cell_delay -late $cell_late
-set_timing_derate -net_delay -early 0.95
-set_timing_derate -net_delay -late 1.05
-set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -net_delay -early $grade(net_early)
+set_timing_derate -net_delay -late $grade(net_late)
+set_timing_derate -cell_delay -early $grade(sram_early) $sram_cells
 set_timing_derate -cell_delay -late $sram_late $sram_cells
 
 # Asynchronous resets

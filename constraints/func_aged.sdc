@@ -1,8 +1,7 @@
 # pea_tile, functional mode with the aging derate
 
-# Aging adds 4% to late cell delays on top of OCV (1.05 x 1.04 on cells, 1.10 x 1.04 on the SRAMs).
-# Late capture clocks carry it too, so hold is judged aged as well.
-set cell_late 1.092
-set sram_late 1.144
+# The grade's aging on late cell delays, on top of OCV. Late capture clocks carry it too, so hold is
+# judged aged as well.
+set aged 1
 
 source constraints/functional.sdc
