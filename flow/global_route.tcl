@@ -26,7 +26,7 @@ estimate_parasitics -placement
 # Layers
 # Signals use M2 to M7 (M1 only for pin access) and M8 and M9 carry power alone. Clock nets above
 # the leaf level stay on M5 to M7. The router tells them from leaf nets by their register pins.
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock $grade(clock_layers)
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
