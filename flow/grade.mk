@@ -1,7 +1,7 @@
 # Automotive grade: its negative test, and the standalone constraints for hand-off.
 # Included from the Makefile.
 
-.PHONY: grade-negative handoff-sdc handoff-check
+.PHONY: grade-negative handoff-sdc handoff-check handoff-negative
 
 # The stages that read the constraints read the grade through them
 $(FLOW)/global_place.sum $(FLOW)/place.sum $(FLOW)/cts.sum $(FLOW)/cts_repair.sum \
@@ -10,3 +10,26 @@ $(FLOW)/global_place.sum $(FLOW)/place.sum $(FLOW)/cts.sum $(FLOW)/cts_repair.su
 # The grade must refuse every loosening value
 grade-negative:
 	tclsh tests/grade/loosen.tcl
+
+# Standalone constraints for hand-off
+# One SDC for each mode and corner, with the port delays resolved on the given database and
+# parasitics. An empty HANDOFF_SPEF takes placement estimates instead.
+HANDOFF_ODB ?= $(FLOW)/final.odb
+HANDOFF_SPEF ?= $(FLOW)/tmp/route.spef
+HANDOFF_SDC := build/handoff/sdc
+HANDOFF_MODES := func func_aged shift shift_aged
+
+handoff-sdc: $(HANDOFF_ODB)
+	mkdir -p $(HANDOFF_SDC) build/handoff/logs
+	for mode in $(HANDOFF_MODES); do for corner in slow fast; do echo "$$mode $$corner"; done; done | \
+	  xargs -P 4 -L 1 bash -c 'log=build/handoff/logs/sdc_$$0_$$1.log; \
+	    MODE=$$0 CORNER=$$1 ODB=$(HANDOFF_ODB) SPEF="$(HANDOFF_SPEF)" OUT=$(HANDOFF_SDC) \
+	    openroad -no_init -exit scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }'
+	grep -h "^handoff sdc" build/handoff/logs/sdc_*.log
+
+# The standalone SDCs must time like the mode files, and the check must refuse a damaged one
+handoff-check:
+	bash scripts/handoff_check.sh $(HANDOFF_SDC) $(HANDOFF_ODB) "$(HANDOFF_SPEF)"
+
+handoff-negative:
+	bash tests/grade/handoff_negative.sh $(HANDOFF_SDC) $(HANDOFF_ODB) "$(HANDOFF_SPEF)"
