@@ -262,6 +262,50 @@ In ``test_mode`` every clock gate is held open, the synchronizers are bypassed s
 
 The constraints have one file per mode. ``func`` times ``clk`` and ``clk_ctrl`` with 5% early and late derates on cells and nets and 10% on the SRAMs, whose views are typical only. ``func_aged`` adds the 4% aging derate on late cell delays (1.092 on cells, 1.144 on the SRAMs). ``shift`` and ``shift_aged`` time ``clk_scan`` at 10 ns with ``test_mode`` and ``scan_en`` held high. Port delays count from the mean clock arrival at the registers. Setup uncertainty is 30 ps and hold uncertainty 10 ps everywhere.
 
+Automotive grade
+----------------
+
+The grade tightens the ASAP7 kit and the sign-off OCV, and ``constraints/grade.tcl`` holds each of its values once. Every mode reads it through ``environment.sdc``, and global routing takes the clock layer range from it after reading the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Rule
+     - Value
+     - Bound
+     - Applied by
+   * - OCV on cells and nets, early and late
+     - 0.95 and 1.05
+     - sign-off's 5%
+     - ``set_timing_derate``, every mode
+   * - OCV on the SRAMs, whose views are typical only
+     - 0.90 and 1.10
+     - sign-off's 10%
+     - ``set_timing_derate`` on the macros, every mode
+   * - Aging on late cell delays
+     - 1.04, giving 1.092 on cells and 1.144 on the SRAMs
+     - the grade's 4%
+     - ``func_aged`` and ``shift_aged``
+   * - Maximum transition on data
+     - 100 ps
+     - the grade's 100 ps, the kit's 320 ps
+     - ``set_max_transition`` on the design
+   * - Maximum transition on clock paths
+     - 60 ps
+     - the grade's 60 ps, the kit's 320 ps
+     - ``set_max_transition -clock_path``
+   * - Layers of the clock nets above the leaf level
+     - M5 to M7
+     - M5 to M7
+     - ``set_routing_layers -clock`` at global routing
+
+The aging factor multiplies the late derate of every cell, clock buffers and gates included, so in the aged modes a capture clock arrives later and hold is judged aged. Hold is therefore closed twice, fresh in ``func`` and ``shift`` and aged in ``func_aged`` and ``shift_aged``. Nets do not age. The aged modes carry the derate at every corner that they are timed at, not only at SS. At FF only hold is judged, and there the aging reaches nothing but the capture clock, so it can only make hold harder. The 100 ps data limit is set on the whole design, so it also covers the nets that the SRAMs drive, which the grade leaves to the kit's 227 ps.
+
+A value can be set tighter before the constraints are read, for example ``set grade(clock_transition) 50`` in an integration script. The script stops with an error on any value that would loosen a bound: a late derate below 1.0 or below the sign-off OCV, an aging factor below 1.04, an early derate above 1.0 or above the sign-off OCV, a transition limit above the kit's or the grade's, and a clock layer range that reaches below M5 or above M7. ``make grade-negative`` feeds it fourteen such values and expects each refusal.
+
+For chip integration, ``make handoff-sdc`` writes one standalone SDC for each mode and corner (``build/handoff/sdc/pea_tile_func_aged_slow.sdc`` and so on) from the database and parasitics named by ``HANDOFF_ODB`` and ``HANDOFF_SPEF``, by default the final database and its routed SPEF. The mode files count the port budgets from the mean clock arrival at the registers, which a helper of the sign-off tool works out in the session. The standalone files carry that register's clock latency as a number in each port delay, together with the grade's derates, limits, case analysis and exceptions, so they need nothing but the kit's libraries. The latency differs between SS and FF, so each corner has a file of its own. ``make handoff-check`` times each file beside its mode file on the same database and requires the same worst setup and hold slack, and the same slack at every port, within 0.1 ps.
+
 Size and column count
 ---------------------
 
