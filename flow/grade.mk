@@ -20,6 +20,7 @@ HANDOFF_SDC := build/handoff/sdc
 HANDOFF_MODES := func func_aged shift shift_aged
 
 handoff-sdc: $(HANDOFF_ODB)
+	rm -rf $(HANDOFF_SDC) build/handoff/logs/sdc_*.log
 	mkdir -p $(HANDOFF_SDC) build/handoff/logs
 	for mode in $(HANDOFF_MODES); do for corner in slow fast; do echo "$$mode $$corner"; done; done | \
 	  xargs -P 4 -L 1 bash -c 'log=build/handoff/logs/sdc_$$0_$$1.log; \
@@ -29,7 +30,7 @@ handoff-sdc: $(HANDOFF_ODB)
 
 # The standalone SDCs must time like the mode files, and the check must refuse a damaged one
 handoff-check:
-	bash scripts/handoff_check.sh $(HANDOFF_SDC) $(HANDOFF_ODB) "$(HANDOFF_SPEF)"
+	bash scripts/handoff_check.sh $(HANDOFF_SDC) $(HANDOFF_ODB) "$(HANDOFF_SPEF)" "$(HANDOFF_MODES)"
 
 handoff-negative:
 	bash tests/grade/handoff_negative.sh $(HANDOFF_SDC) $(HANDOFF_ODB) "$(HANDOFF_SPEF)"
