@@ -47,4 +47,16 @@ expect_refusal vt_share "over 1.0%" \
 expect_refusal pin_order "is on the south edge" \
   DATABASE=$database EMPTY_EDGES=south REPORT=$work/pin_order.txt $openroad scripts/pin_order.tcl
 
+# A copy of the neighbours' pin file with the fourth and fifth west pins swapped
+pins=handoff/pea_tile.pins.csv
+if [ -f "$pins" ]; then
+  awk -F, -v OFS=, 'NR == FNR { if ($1 == "west" && ($2 == 3 || $2 == 4)) name[$2] = $3; next }
+    $1 == "west" && ($2 == 3 || $2 == 4) { $3 = name[7 - $2] } { print }' "$pins" "$pins" > "$work/pins_swapped.csv"
+  expect_refusal pin_file "differs from" \
+    DATABASE=$database EXPECTED_PINS=$work/pins_swapped.csv REPORT=$work/pin_file.txt $openroad scripts/pin_order.tcl
+else
+  echo "negative pin_file: $pins is missing"
+  failures=$((failures + 1))
+fi
+
 exit $failures
