@@ -120,6 +120,7 @@ place-image: $(FLOW)/place.odb
 	grep -h "^wrote" $(LOGS)/place_image.log
 
 include flow/backend.mk
+include flow/handoff.mk
 
 # Sign-off: every level from a clean checkout to GDS, the command, then the project's own scripts
 # The project's own scripts run even when the command finds a miss; the target fails if either does.

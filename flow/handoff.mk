@@ -1,0 +1,114 @@
+# Gokyo-PEA tile hand-off for chip integration, built under build/handoff/ from the final database.
+# Included from the Makefile. HANDOFF_DB, HANDOFF_NETLIST and HANDOFF_SPEF may name another database,
+# its netlist and its parasitics, for example a placed database with its placement estimate.
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/tmp
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_DB ?= $(FLOW)/final.odb
+HANDOFF_NETLIST ?= $(FLOW)/final.v
+HANDOFF_SPEF ?= $(HANDOFF)/pea_tile.ss.spef
+HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit
+HANDOFF_STA := sta -no_init -threads 4 -exit
+
+# Models by mode and corner, and the largest difference that the model check accepts
+MODEL_VIEWS := func_ss func_aged_ss func_ff func_aged_ff
+MODEL_LIBS := $(foreach view,$(MODEL_VIEWS),$(HANDOFF)/pea_tile_$(view).lib)
+MODEL_TOLERANCE_PS ?= 1
+
+# Per-mode constraints and the grade set-up come from the handoff-sdc target.
+HANDOFF_MODES := func func_aged shift shift_aged
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(mode).sdc)
+GRADE_SETUP ?= $(HANDOFF)/sdc/grade_setup.tcl
+
+HANDOFF_VIEWS := $(HANDOFF)/pea_tile.gds $(HANDOFF)/pea_tile.v $(HANDOFF)/pea_tile.ss.spef $(HANDOFF)/pea_tile.ff.spef \
+  $(HANDOFF)/pea_tile.lef $(HANDOFF)/pea_tile.pins.csv $(MODEL_LIBS)
+
+.PHONY: handoff handoff-views handoff-models handoff-check handoff-check-negative
+
+# Layout, netlist and parasitics
+$(HANDOFF)/pea_tile.gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pea_tile.v: $(HANDOFF_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/pea_tile.ss.spef: $(HANDOFF_DB) scripts/handoff_parasitics.tcl flow/kit.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DATABASE=$< OUTPUT=$@ $(HANDOFF_OPENROAD) scripts/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 || \
+	  { tail -3 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	grep -h "^wrote" $(HANDOFF_WORK)/parasitics.log
+
+# ASAP7 has one extraction model, so the FF parasitics are the SS extraction itself.
+$(HANDOFF)/pea_tile.ff.spef: $(HANDOFF)/pea_tile.ss.spef
+	cp $< $@
+
+# Abstract and pin order
+$(HANDOFF)/pea_tile.lef: $(HANDOFF_DB) scripts/handoff_lef.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DATABASE=$< OUTPUT=$@ WORK=$(HANDOFF_WORK)/lef $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 || \
+	  { tail -3 $(HANDOFF_WORK)/lef.log; exit 1; }
+	grep -h "^abstract lef" $(HANDOFF_WORK)/lef.log
+
+$(HANDOFF)/pea_tile.pins.csv: $(HANDOFF_DB) scripts/pin_order.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DATABASE=$< PIN_FILE=$@ EXPECTED_PINS= REPORT=$(HANDOFF_WORK)/pin_order.txt $(HANDOFF_OPENROAD) scripts/pin_order.tcl \
+	  > $(HANDOFF_WORK)/pin_order.log 2>&1 || { tail -3 $(HANDOFF_WORK)/pin_order.log; exit 1; }
+	grep -h "^pin order" $(HANDOFF_WORK)/pin_order.log
+
+# Liberty models, one session each (VIEW is MODE_CORNER, with ss or ff)
+$(HANDOFF)/pea_tile_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(wildcard constraints/*.sdc) scripts/handoff_model.tcl \
+  scripts/boundary_timing.tcl flow/kit.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	view=$*; corner=$${view##*_}; \
+	MODE=$${view%_*} CORNER=$$([ $$corner = ss ] && echo slow || echo fast) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) \
+	  OUTPUT=$@ WORK=$(HANDOFF_WORK)/$* $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || \
+	  { tail -3 $(HANDOFF_WORK)/$*.log; exit 1; }
+	grep -h "^wrote" $(HANDOFF_WORK)/$*.log
+
+handoff-models: $(MODEL_LIBS)
+
+# Each model against the tile's own timing in OpenSTA, on the netlist with the same parasitics
+handoff-check: $(MODEL_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	status=0; \
+	for view in $(MODEL_VIEWS); do \
+	  corner=$${view##*_}; \
+	  export MODE=$${view%_*} CORNER=$$([ $$corner = ss ] && echo slow || echo fast) NETLIST=$(HANDOFF_NETLIST) \
+	    SPEF=$(HANDOFF_SPEF) WORK=$(HANDOFF_CHECK)/$$view; \
+	  mkdir -p $$WORK; \
+	  SIDE=block $(HANDOFF_STA) scripts/model_check.tcl > $$WORK/block.log 2>&1 || \
+	    { tail -3 $$WORK/block.log; status=1; continue; }; \
+	  SIDE=model MODEL=$(HANDOFF)/pea_tile_$$view.lib TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+	    $(HANDOFF_STA) scripts/model_check.tcl > $$WORK/model.log 2>&1 || status=1; \
+	  grep -h "model check" $$WORK/model.log | tail -1; \
+	done; exit $$status
+
+# The check must refuse a model whose setup constraints are shifted
+handoff-check-negative: $(HANDOFF)/pea_tile_func_aged_ss.lib $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_CHECK)/negative
+	MODE=func_aged CORNER=slow NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) WORK=$(HANDOFF_CHECK)/negative SIDE=block \
+	  $(HANDOFF_STA) scripts/model_check.tcl > $(HANDOFF_CHECK)/negative/block.log 2>&1 || \
+	  { tail -3 $(HANDOFF_CHECK)/negative/block.log; exit 1; }
+	bash tests/handoff/model_negative.sh $< $(HANDOFF_CHECK)/negative env MODE=func_aged CORNER=slow \
+	  TOLERANCE_PS=$(MODEL_TOLERANCE_PS) $(HANDOFF_STA) scripts/model_check.tcl
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# The whole hand-off: views, their check, the per-mode constraints, then the manifest
+handoff: handoff-views handoff-check handoff-sdc
+	missing=0; \
+	for file in $(HANDOFF_SDC) $(GRADE_SETUP); do \
+	  [ -s $$file ] || { echo "hand-off: $$file is missing"; missing=1; }; \
+	done; exit $$missing
+	bash scripts/handoff_manifest.sh $(HANDOFF) $(HANDOFF)/manifest.csv \
+	  "Built from $(HANDOFF_DB), its netlist $(HANDOFF_NETLIST) and the parasitics $(HANDOFF_SPEF)." \
+	  "Layout pea_tile.gds is the filled final GDS, pea_tile.v the final netlist without fillers." \
+	  "Parasitics: the kit has one extraction model (rcx_patterns.rules), so pea_tile.ff.spef is a copy of pea_tile.ss.spef." \
+	  "The corner is made by the cell libraries alone: SS at 0.63 V and 100 C, FF at 0.77 V and 0 C." \
+	  "Models carry the derates of their mode (func: OCV 5%, func_aged: OCV and 4% aging), relate every port to clk," \
+	  "and give the latest clock-to-output at SS and the earliest at FF. Checked within $(MODEL_TOLERANCE_PS) ps by make handoff-check."
+
+# Sign-off compares the committed views with these, so they are built first.
+signoff: handoff
