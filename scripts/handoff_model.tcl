@@ -19,7 +19,8 @@ if {![dict exists $corner_names $corner]} {
 }
 set library_name pea_tile_${mode}_[dict get $corner_names $corner]
 
-# One corner only: with both loaded, every view took the slow corner's clock-to-output.
+# One corner a session, because with several loaded the writer gives every view the slow corner's
+# clock-to-output.
 read_db $database
 if {$corner eq "slow"} {
   read_slow_corner

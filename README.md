@@ -6,7 +6,7 @@ Gokyo-PEA is a convolution and block-matching array tile for an automotive front
 
 The picture is the final routed and filled database of the first full pass (commit a8dbc87, `make finish`, then `make backend-images`): the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest. The global route's congestion map is `runs/global_route_congestion.png`, and the placed layout of the earlier release flow is `runs/placed_layout.png`.
 
-The specification is in `doc/`: the tile plan (`doc/plan.rst`, with the floorplan, clocking and the derivation of sizes and margins), the tile interface (`doc/interface.rst`, ports, registers, descriptors and every meeting of requests) and the design review (`doc/design_review.rst`). `runs/` records the runs that decided something.
+The specification is in `doc/`: the tile plan (`doc/plan.rst`, with the floorplan, clocking and the derivation of sizes and margins), the tile interface (`doc/interface.rst`, ports, registers, descriptors and every meeting of requests), the design review (`doc/design_review.rst`) and the integration notes for the SoC (`doc/integration.rst`). `runs/` records the runs that decided something.
 
 The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -60,9 +60,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make synth` | ORFS synthesis at SS |
 | `make floorplan`, `make pdn`, `make global_place`, `make place` | the project's own OpenROAD stages, a database each |
 | `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make finish` | clock tree, repair, routing, the timing ECO on extracted wires, fill and GDS |
-| `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share and pin order on the final database |
+| `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share, and pin order against `handoff/pea_tile.pins.csv`, on the final database |
 | `make backend-negative`, `make scan-negative`, `make reset-check` | the project's own checks, each also on a bad input |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run --record` and the project's own scripts |
+| `make handoff` | GDS, netlist, parasitics, abstract LEF, Liberty models, pin file, per-mode constraints and manifest under `build/handoff/`, with the model check |
+| `make handoff-check`, `make handoff-check-negative` | each Liberty model against the tile's own timing, and the same check refusing a shifted model |
+| `make signoff` | the whole flow from a clean checkout and the hand-off, then `signoff run --record` and the project's own scripts |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
 
