@@ -1,0 +1,270 @@
+Gokyo-PEA tile integration notes
+================================
+
+The front-camera SoC carries four identical instances of ``pea_tile``, each a hardened block with the same GDS, netlist and views. A tile takes pixels on its west edge from the pixel source, sends results east to the feature stage, and is controlled over AXI4-Lite from the south, where its clock, resets and scan pins also sit. This page gives what chip integration needs to place, clock, power and time a tile. The ports and their behaviour are specified in the Gokyo-PEA tile interface, and the floorplan and clocking are derived in the Gokyo-PEA tile plan.
+
+Every figure that comes from a run stands once, in `Figures`_ at the end, with the run and commit that produced it. The text refers to it by its label (for example F5). Figures marked there are replaced by those of the final run.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database under ``build/handoff/``, checks the timing models against the tile's own timing, and writes a manifest with the size, SHA-256 and commit of each file. The small views are also committed in ``handoff/``, and sign-off compares them with the ones just built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Contents
+     - Committed
+   * - ``pea_tile.gds``
+     - Filled layout. The SRAMs are black boxes, because the kit's SRAM views have no layout.
+     - no
+   * - ``pea_tile.v``
+     - Final netlist, fillers left out
+     - no
+   * - ``pea_tile.ss.spef``, ``pea_tile.ff.spef``
+     - Extracted parasitics of the final database
+     - no
+   * - ``pea_tile.lef``
+     - Abstract: signal pins, obstructions on M1 to M8, supply pins on M9
+     - yes
+   * - ``pea_tile_func_ss.lib``, ``pea_tile_func_aged_ss.lib``, ``pea_tile_func_ff.lib``, ``pea_tile_func_aged_ff.lib``
+     - Timing models by mode and corner
+     - yes
+   * - ``pea_tile.pins.csv``
+     - Edge, order, layer and offset of every signal pin
+     - yes
+   * - ``sdc/``
+     - Standalone constraints of each mode and the grade set-up (target ``handoff-sdc``)
+     - no
+   * - ``manifest.csv``
+     - Size, SHA-256 and commit of every file above
+     - yes
+
+ASAP7 has one extraction model for all corners, so ``pea_tile.ff.spef`` is a copy of the SS extraction. The corner comes from the cell libraries alone (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C), as in the tile's own sign-off.
+
+Outline, pins and keep-outs
+---------------------------
+
+The tile's outline (F1) is a rectangle with its origin at the south-west corner, and its rows and macros lie in the core (F2). The signal pins (F3) sit on the west, east and south edges, 0.5 um deep. The north edge has no pins, so a neighbour or a channel may abut it freely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 20 40
+
+   * - Edge
+     - Pins
+     - Layers
+     - Order
+   * - West
+     - ``pix_valid``, ``pix_roi``, ``pix_ready``, ``pix_data[63:0]``
+     - M4 and M6 in turn
+     - North to south at 0.288 um pitch, centred on the band between the two macro rows
+   * - East
+     - ``res_data[127:0]``, ``res_valid``, ``match_valid``, ``match_none``, ``match_sum[15:0]``, ``match_pos[5:0]``
+     - M4 and M6 in turn
+     - North to south along the whole edge, ``res_data[0]`` at the north
+   * - South
+     - AXI4-Lite, ``irq``, ``s_axi_aresetn``, ``rst_n``, ``ctrl_phase``, then ``clk``, then ``scan_en``, ``test_mode`` and the scan pairs
+     - M5 and M7 in turn, ``clk`` on M5
+     - West to east at 0.384 um pitch
+
+``handoff/pea_tile.pins.csv`` gives every pin's edge, order, layer, offset and width. The offset is measured from the tile's south-west corner along the edge (y on the west and east edges, x on the south edge), so the pixel source, the feature stage and the control and test logic can place their facing pins at the same offsets and in the same order. ``make pin-order`` checks the layout against this file.
+
+The abstract obstructs M1 to M8 over the tile's area, because the tile's signal routing fills M1 to M7 and its power mesh fills M8 and M9. The SoC must not route over the tile below M9. On M9 the tile has only its supply straps, which are pins (see `Power`_). The SoC keeps its own cells out of the outline and reaches each pin from outside, on the pin's own layer.
+
+The IR-drop analysis assumed bumps at fixed places on the tile (see `Power`_), with a VDD bump at the tile's centre. Each tile should therefore sit with its centre on a VDD bump of the SoC's array. Because the VDD and VSS bumps alternate every 40 um, the centres of two tiles must lie a whole number of bump pitches apart, an even number in x and y together (side by side, 320 um leaves a 60.8 um channel). Any other placement needs the drop analysed again with the SoC's bump sites.
+
+Clock
+-----
+
+``clk`` enters on the south edge (F4), where the tile's root buffer stands at the pin. The tile's tree reaches its registers after the insertion delay of F5 at SS and F6 at FF. The port budgets below count from the mean arrival at the tile's registers, so the SoC tree must balance each tile's ``clk`` pin as a sink with that mean insertion delay, not as a register. The timing models carry the least and the most insertion delay of the tile's registers as clock tree path arcs on ``clk`` (nominal, without derates), as a clock tree builder expects of a macro. The tile's own skew is F7, and its port registers sit within F8 of the mean.
+
+Note that OpenSTA takes a block's clock tree path off its arcs when the clock is ideal. The models must therefore be timed with a propagated clock, or every clock-to-output and hold figure comes out low by the insertion delay.
+
+The control clock ``clk_ctrl`` (500 MHz) is made inside each tile from ``clk`` by a clock gate that passes every other pulse. ``ctrl_phase`` from the SoC's clock controller tells the tile which ``clk`` edges are control edges. When ``ctrl_phase`` is high in a ``clk`` cycle, the rising edge of ``clk`` at the end of that cycle is a control edge. For example, with ``ctrl_phase`` high in the cycle from 3 ns to 4 ns, the edge at 4 ns is a control edge and the next is at 6 ns. The SoC drives ``ctrl_phase`` toggling in every cycle, the same for all four tiles and in phase with its AXI fabric, and changes the phase only while ``s_axi_aresetn`` is low. While the control reset is asserted, a change of ``ctrl_phase`` realigns the tile's divider. Afterwards the divider runs free, and a disagreement sets ``phase_error`` without moving the control clock. ``ctrl_phase`` is an ordinary core input with the 400 ps budget below.
+
+In the scan shift modes ``test_mode`` makes ``clk_ctrl`` equal to ``clk``, and the tester's shift clock ``clk_scan`` (100 MHz) enters on the same ``clk`` pin.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the port. Each is synchronized on ``clk`` inside the tile and acts synchronously, so ``clk`` must run while either is asserted, and a reset must last at least 8 ``clk`` cycles. The tile's constraints bound every path from a reset pin at 1000 ps in the functional modes, where it ends at the first synchronizer stage, and at 4000 ps in the shift modes, where the synchronizers are bypassed. The models carry no arcs for the reset pins, and the SoC times its reset tree as asynchronous. The timing of each port around a reset edge is in the tile interface, section Clocks and resets.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Resets
+     - Carries on
+   * - ``rst_n`` (core)
+     - Loader, sequencer, window feed, pipelines, drain and output ports. Results in flight are lost, and the group flags say empty.
+     - ``pix_ready``, ``res_valid`` and ``match_valid`` stay low. AXI keeps working, registers and descriptors keep their values, and coefficient accesses answer SLVERR. The control clock runs on.
+   * - ``s_axi_aresetn`` (control)
+     - AXI slave, ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the descriptor table and the posted coefficient buffer
+     - No AXI channel takes a transfer or responds. The core finishes the running descriptor and the one queued behind it, then idles. ``clk_ctrl`` keeps running, and ``ctrl_phase`` realigns it.
+
+Port timing
+-----------
+
+The tile was closed against these budgets, counted from the mean clock arrival at its registers, with the worst slacks of F9. Every input was driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 25 25
+
+   * - Ports
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``pix_data``, ``pix_valid``, ``pix_roi``, ``ctrl_phase``, ``scan_en``, ``test_mode``, ``scan_in``
+     - clk
+     - 400 ps, 0 ps
+     -
+   * - ``pix_ready``, ``res_data``, ``res_valid``, ``match_*``, ``scan_out``
+     - clk
+     - 
+     - 450 ps, 0 ps
+   * - AXI4-Lite inputs
+     - clk_ctrl
+     - 1100 ps, 0 ps
+     -
+   * - AXI4-Lite outputs, ``irq``
+     - clk_ctrl
+     -
+     - 1100 ps, 0 ps
+   * - Every port in the shift modes
+     - clk_scan
+     - 40% of 10 ns, 0
+     - 45% of 10 ns, 0
+
+So the SoC must deliver a west input within 400 ps of the edge, and it gets an east output at least 450 ps before the next edge. An AXI input must be valid within 1.1 ns after a control edge, and the tile's AXI outputs and ``irq`` are valid 0.9 ns after the control edge at the latest. AXI outputs and ``irq`` change only at control edges, and ``irq`` is a level.
+
+The models relate every port to ``clk`` at the tile's pin, because the control clock is generated inside the tile. The SoC therefore times the AXI port and ``irq`` as two-cycle paths of ``clk``: ``set_multicycle_path -setup 2`` and ``-hold 1`` with ``-end`` on paths into the tile's AXI inputs, and with ``-start`` on paths from its AXI outputs and ``irq``. This holds while ``ctrl_phase`` keeps the SoC's control edges and the tile's in phase.
+
+The models are written by ``write_timing_model`` from the final database with its parasitics, one corner per session, from a run-time copy of the mode's constraints without the inputs' driving cell (the tool would count it into every arc). The tool leaves derates out, so each model's setup and hold values and clock-to-output tables are set to the tile's own figures with the mode's derates (5% OCV in ``func``, with the 4% aging derate on top in ``func_aged``, 10% and 14.4% on the SRAMs). The SoC must not derate the tile's arcs again. The SS models give the latest clock-to-output and serve setup. The FF models give the earliest clock-to-output and serve hold, and ``func_aged`` at FF is the tile's worst hold. The functional models also time ``scan_in`` at the first flop of each chain and ``scan_out`` from the last, because the kit's scan flop checks its scan input whatever ``scan_en`` holds. ``scan_en`` and ``test_mode`` are held low and have no arcs, and no shift-mode model is written.
+
+``make handoff-check`` times each model in OpenSTA around a wrapper and compares its setup and hold at every input and its clock-to-output at every output, at 5 fF, with the tile's own timing on the netlist and the same parasitics and constraints. It fails when any figure differs by more than 1 ps or is missing on either side. ``make handoff-check-negative`` shows it refusing a copy of a model with every setup value 10 ps late.
+
+Power
+-----
+
+The tile's supply pins are its M9 straps: 24 VDD and 24 VSS straps, 1.6 um wide, over the core height from y = 2.151 um to 127.449 um. Each rail repeats every 10.8 um, with VSS centred at x = 4.16 + 10.8k um and VDD at x = 7.36 + 10.8k um (k = 0 to 23). M8 carries the matching mesh and is power only, like M9.
+
+The static IR drop was analysed at SS (0.63 V, 100 C) on the workload's activity, with 1.5 mW for each 256x64 SRAM and 1.0 mW for the 256x32, and fed only at bump sites. The bump model is a checkerboard at 40 um pitch with 16 um pads, centred on the tile: 7 columns by 3 rows, 11 VDD and 10 VSS bumps, with a VDD bump at the centre (129.6, 64.8 um). Each bump feeds its rail at three points on every strap of that rail under its pad, at the pad's centre and 6 um above and below. The source points are listed in ``signoff/pea_tile.toml``, section ``power``.
+
+The tile's own worst static drop is F10. The drops of the tile, the SoC grid and the package add up, and the 2.5% per rail (15.75 mV at 0.63 V) covers all of them, so the SoC grid and package may drop at most F11 on each rail between the supply and the tile's bumps. At the workload's power (F12) a tile draws about 110 mA from each rail at 0.63 V.
+
+Scan
+----
+
+The tile has 16 scan chains of the kit's mux-D scan flops, from ``scan_in[i]`` to ``scan_out[i]``. The chains are shifted at 100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high. ``test_mode`` holds every clock gate open, bypasses the reset synchronizers and makes ``clk_ctrl`` equal to ``clk``, so the chains mix registers of both domains without lockup latches. ``test_mode`` must be static, and low in functional use. The scan flop has an inverted output only, so a chain of odd length inverts the pattern. The chain lengths are in F14.
+
+Threshold voltages
+------------------
+
+SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. LVT and RVT are unrestricted.
+
+Figures
+-------
+
+The figures below come from the runs named beside them. Those marked "final run" are replaced by the figures of the final run's ``make signoff`` and ``make handoff`` (the sign-off command's record, ``make clock-tree``, ``make vt-share`` and ``make scan-check``). Until then the tile is not signed off, and the list of open items applies.
+
+.. list-table:: Figures of record
+   :header-rows: 1
+   :widths: 6 30 30 22 12
+
+   * - Label
+     - Figure
+     - Value
+     - Run, commit
+     - Replaced by
+   * - F1
+     - Die
+     - 259.2 x 129.6 um (33,592 um2)
+     - ``make floorplan``, a8dbc87
+     - fixed
+   * - F2
+     - Core
+     - 254.88 x 125.28 um, 2.16 um inside the die edge
+     - ``make floorplan``, a8dbc87
+     - fixed
+   * - F3
+     - Signal pins
+     - 365: west 67, east 153, south 145
+     - pin file from the placed database, bf818a6
+     - fixed
+   * - F4
+     - ``clk`` pin
+     - south edge, x = 182.508 um, M5
+     - pin file from the placed database, bf818a6
+     - fixed
+   * - F5
+     - Insertion delay at SS (``func_aged``, extracted)
+     - 266 to 449 ps, mean 396 ps
+     - ``make clock-tree``, db23dc2 (mean at a8dbc87)
+     - final run
+   * - F6
+     - Insertion delay at FF
+     - not yet recorded
+     - ``make clock-tree`` (fast)
+     - final run
+   * - F7
+     - Clock skew at SS
+     - 124 ps
+     - ``make clock-tree``, db23dc2
+     - final run
+   * - F8
+     - Port registers from the mean arrival at SS
+     - within 53.3 ps (23 of 360 beyond 50 ps)
+     - ``signoff run``, db23dc2
+     - final run
+   * - F9
+     - Worst setup and hold slack
+     - +3.7 ps (``func_aged``, SS), +3.8 ps (``func_aged``, FF)
+     - ``signoff run``, db23dc2
+     - final run
+   * - F10
+     - Static drop at SS, worst rail
+     - 1.92% (12.1 mV)
+     - ``signoff run``, db23dc2
+     - final run
+   * - F11
+     - Left to the SoC grid and package
+     - 0.58% (3.6 mV), that is 2.5% less F10
+     - from F10
+     - final run
+   * - F12
+     - Power on the workload
+     - 69.5 mW, 42.9 mW of it in the SRAMs
+     - ``signoff run``, db23dc2
+     - final run
+   * - F13
+     - SLVT share
+     - 22.7%
+     - ``make vt-share``, db23dc2
+     - final run
+   * - F14
+     - Scan chains
+     - 6,749 flops in 16 chains of 421 or 422
+     - ``make scan-check``, a8dbc87 and db23dc2
+     - final run
+
+Open items
+----------
+
+The tile is not signed off. These items stand open, each with its figure in ``signoff/pending``:
+
+- 198 data pins over the 100 ps slew limit at SS, on window-feed nets.
+- Clock pins over the 60 ps transition limit at SS and FF, from upper-level tree nets without a buffer between branch and leaf buffers.
+- Port registers further than 50 ps from the mean arrival (F8). They are east-band output registers clocked early, which takes that much from the hold margin at the feature stage's inputs.
+- 102 clock nets above the leaf level with short wires below M5.
+
+The hand-off itself has these gaps:
+
+- The committed views in ``handoff/`` other than the pin file, and the figures above, are to be taken from the final run.
+- The standalone per-mode constraints and the grade set-up script come from the target ``handoff-sdc``. Until it exists, ``make handoff`` stops.
+- No timing model is written for the shift modes, so scan timing at the SoC needs the tile's netlist and parasitics.
+- Each model gives one clock-to-output per arc, the latest at SS and the earliest at FF. Hold at SS and setup at FF across the boundary are therefore judged against the other side of the spread.
