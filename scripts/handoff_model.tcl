@@ -27,7 +27,14 @@ if {$corner eq "slow"} {
 } else {
   read_fast_corner
 }
+
+# A net of the parasitics that the database lacks would only be warned about.
+utl::teeStringBegin
 read_spef $spef
+set log [utl::teeStringEnd]
+if {[regexp -line {^.*WARNING.*$} $log warning]} {
+  error "$spef: $warning"
+}
 
 # Constraints
 # write_timing_model counts the clock port's driving cell into every arc, so the copy has none.

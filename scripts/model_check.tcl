@@ -27,7 +27,12 @@ if {$side eq "block"} {
   }
   read_verilog $env(NETLIST)
   link_design pea_tile
+  sta::redirect_string_begin
   read_spef $env(SPEF)
+  set log [sta::redirect_string_end]
+  if {[regexp -line {^.*Warning.*$} $log warning]} {
+    error "$env(SPEF): $warning"
+  }
 
   # The model is written without the inputs' driving cell, and so is the block timed here.
   set sdc [copy_constraints constraints/$mode.sdc $work/constraints [list {^set_driving_cell .*$} {}]]
@@ -166,7 +171,7 @@ foreach fault $faults {
 close $report
 
 lassign [lindex $rows 0] worst port figure edge
-set summary [format "%d figures, worst difference %.1f ps (%s %s %s)" [llength $rows] $worst $port $figure $edge]
+set summary [format "%d figures, worst difference %.2f ps (%s %s %s)" [llength $rows] $worst $port $figure $edge]
 if {[llength $over] || [llength $faults]} {
   error "model check [file tail $model]: $summary, [llength $over] over $tolerance ps, [llength $faults] missing, see $report_file"
 }
