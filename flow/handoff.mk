@@ -1,10 +1,11 @@
-# Gokyo-PEA tile hand-off for chip integration, built under build/handoff/ from the final database.
-# Included from the Makefile. HANDOFF_DB, HANDOFF_NETLIST and HANDOFF_SPEF may name another database,
-# its netlist and its parasitics, for example a placed database with its placement estimate.
+# Gokyo-PEA tile hand-off for chip integration, built under build/handoff/. Included from the Makefile.
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/tmp
 HANDOFF_CHECK := $(HANDOFF)/check
+
+# Another database with its netlist and parasitics can stand in, such as a placed one with a SPEF of
+# its placement estimate. It must lie outside build/flow/, or make rebuilds it by the flow's rules.
 HANDOFF_DB ?= $(FLOW)/final.odb
 HANDOFF_NETLIST ?= $(FLOW)/final.v
 HANDOFF_SPEF ?= $(HANDOFF)/pea_tile.ss.spef
