@@ -35,8 +35,11 @@ Hand-off views
    * - ``pea_tile.pins.csv``
      - Edge, order, layer and offset of every signal pin
      - yes
-   * - ``sdc/``
-     - Standalone constraints of each mode and the grade set-up (target ``handoff-sdc``)
+   * - ``sdc/pea_tile_MODE_CORNER.sdc``
+     - Standalone constraints of each mode at SS (``slow``) and FF (``fast``), with the port budgets resolved on the final database
+     - no
+   * - ``grade.tcl``
+     - The automotive grade set-up that the tile's constraints read (derates, transition limits, clock layers)
      - no
    * - ``manifest.csv``
      - Size, SHA-256 and commit of every file above
@@ -146,7 +149,7 @@ The models relate every port to ``clk`` at the tile's pin, because the control c
 
 The models are written by ``write_timing_model`` from the final database with its parasitics, one corner per session, from a run-time copy of the mode's constraints without the inputs' driving cell (the tool would count it into every arc). The tool leaves derates out, so each model's setup and hold values and clock-to-output tables are set to the tile's own figures with the mode's derates (5% OCV in ``func``, with the 4% aging derate on top in ``func_aged``, 10% and 14.4% on the SRAMs). The SoC must not derate the tile's arcs again. The SS models give the latest clock-to-output and serve setup. The FF models give the earliest clock-to-output and serve hold, and ``func_aged`` at FF is the tile's worst hold. The functional models also time ``scan_in`` at the first flop of each chain and ``scan_out`` from the last, because the kit's scan flop checks its scan input whatever ``scan_en`` holds. ``scan_en`` and ``test_mode`` are held low and have no arcs, and no shift-mode model is written.
 
-``make handoff-check`` times each model in OpenSTA around a wrapper and compares its setup and hold at every input and its clock-to-output at every output, at 5 fF, with the tile's own timing on the netlist and the same parasitics and constraints. It fails when any figure differs by more than 1 ps or is missing on either side. ``make handoff-check-negative`` shows it refusing a copy of a model with every setup value 10 ps late.
+``make handoff-model-check`` times each model in OpenSTA around a wrapper and compares its setup and hold at every input and its clock-to-output at every output, at 5 fF, with the tile's own timing on the netlist and the same parasitics and constraints. It fails when any figure differs by more than 1 ps or is missing on either side. ``make handoff-model-negative`` shows it refusing a copy of a model with every setup value 10 ps late.
 
 Power
 -----
@@ -265,6 +268,6 @@ The tile is not signed off. These items stand open, each with its figure in ``si
 The hand-off itself has these gaps:
 
 - The committed views in ``handoff/`` other than the pin file, and the figures above, are to be taken from the final run.
-- The standalone per-mode constraints and the grade set-up script come from the target ``handoff-sdc``. Until it exists, ``make handoff`` stops.
+- The standalone constraints and the grade set-up come from the targets ``handoff-sdc`` and ``handoff-check`` and from ``constraints/grade.tcl``. Until they exist, ``make handoff`` stops.
 - No timing model is written for the shift modes, so scan timing at the SoC needs the tile's netlist and parasitics.
 - Each model gives one clock-to-output per arc, the latest at SS and the earliest at FF. Hold at SS and setup at FF across the boundary are therefore judged against the other side of the spread.

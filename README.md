@@ -63,7 +63,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share, and pin order against `handoff/pea_tile.pins.csv`, on the final database |
 | `make backend-negative`, `make scan-negative`, `make reset-check` | the project's own checks, each also on a bad input |
 | `make handoff` | GDS, netlist, parasitics, abstract LEF, Liberty models, pin file, per-mode constraints and manifest under `build/handoff/`, with the model check |
-| `make handoff-check`, `make handoff-check-negative` | each Liberty model against the tile's own timing, and the same check refusing a shifted model |
+| `make handoff-model-check`, `make handoff-model-negative` | each Liberty model against the tile's own timing, and the same check refusing a shifted model |
 | `make signoff` | the whole flow from a clean checkout and the hand-off, then `signoff run --record` and the project's own scripts |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
