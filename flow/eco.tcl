@@ -40,17 +40,29 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Slew on extracted wires
-# The first sign-off run found 603 pins over 100 ps at SS, most on window-feed nets whose routes
-# came out longer than their placement estimate, and 42 clock pins over 60 ps behind long clock
-# wires. repair_design estimates the nets that it changes, which is close enough for a slew repair.
-# scan_en and test_mode are constant under the functional case analysis, so repair_design leaves
-# their nets alone, while the shift modes judge their slew too. The case analysis is lifted for
-# the repair. The global route estimate of the first scripted-tree run left the test-mode select
-# of the core reset at 196 ps and three scan_en tree buffers at up to 105 ps.
+# In the first scripted-tree run, the 65 pins that sign-off still found over 100 ps at SS were on
+# window-feed nets that this stage had rerouted: BUFx2 repair buffers and their neighbours, whose
+# new routes ran 4 to 7 times their pin box through the congested feed. The repair therefore uses
+# BUFx4 and up, with 40% margin. scan_en and test_mode are constant under the functional case
+# analysis, so repair_design leaves their nets alone, while the shift modes judge their slew too.
+# The case analysis is lifted for the repair.
 repair_clock_nets
+set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
+
+# Hold of the AXI inputs as the shift modes count it
+# The shift modes count every input from the mean clock arrival over all registers, while the
+# functional modes count the AXI inputs from the control registers' own mean. At FF the control
+# registers sit up to 28 ps after the overall mean, one clock gate deeper, and the first
+# scripted-tree run missed hold in the shift modes by up to 13.6 ps on those inputs. A second
+# minimum input delay, counted as in the shift modes, shows the repair that relation.
+source /opt/signoff/sdc.tcl
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+                           s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
@@ -91,6 +103,22 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] changed nets, $unwired wires removed"
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco.rpt
+
+# Nets rerouted for sign-off's DRC
+# The deck's V1.S.2 (corner-to-corner spacing of two V1 with M2 end caps, which the router does not
+# check) found one pair at (217.62, 6.31) um in the first scripted-tree run, on a via of clk_tap_34.
+# The net keeps its global route, so only the detailed router sees it: an incremental global route
+# that rips up a net with a non-default rule underflows its usage count (GRT-0228).
+foreach name {clk_tap_34} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name to reroute"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set changed $name $net
+}
 
 # Routing of the changed nets, and of what detailed routing left
 set drc_count [report_markers build/flow/reports/route_drc.rpt]
