@@ -43,13 +43,14 @@ global_route -start_incremental
 # In the first scripted-tree run, the 65 pins that sign-off still found over 100 ps at SS were on
 # window-feed nets that this stage had rerouted: BUFx2 repair buffers and their neighbours, whose
 # new routes ran 4 to 7 times their pin box through the congested feed. The repair therefore uses
-# BUFx4 and up, with 40% margin. scan_en and test_mode are constant under the functional case
+# BUFx4 and up. A 40% margin instead of 20% changed 30,225 nets in a trial, a third of the design,
+# and was stopped. scan_en and test_mode are constant under the functional case
 # analysis, so repair_design leaves their nets alone, while the shift modes judge their slew too.
 # The case analysis is lifted for the repair.
 repair_clock_nets
 set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 40 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 
