@@ -36,10 +36,9 @@ repair_timing -hold -hold_margin 15 -allow_setup_violations
 report_corner_slacks "after hold repair"
 
 # Hold on the scan hops
-# The functional constraints hold scan_en low, which leaves the scan inputs' hold checks out of the
-# repair above. It runs again with scan_en high, which times exactly those hops; the shift modes
-# clock the same tree, and hold does not depend on the period. On the trial tree the hops between
-# clk and clk_ctrl registers missed hold by up to 9 ps at FF before this step.
+# A check that the repair above covered the scan inputs: it runs again with scan_en high, which
+# times exactly those hops. Their hold checks do not depend on scan_en in the kit's views, and in
+# the first run of the scripted tree this pass found nothing left to repair.
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 report_corner_slacks "after scan hold repair"
