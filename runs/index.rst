@@ -168,3 +168,48 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 13,000 first pass, 0 last
      - 89,700 standard cells
      - signoff_first_pass.rst
+   * - fecad6d scripted clock tree, placement
+     - placement (timing driven), core reset at its loads
+     - -9.2
+     - -69.8
+     -
+     -
+     -
+     - 74,441 synthesized
+     - scripted_clock_tree.rst
+   * - fecad6d scripted clock tree, clock tree
+     - clock tree and repair (4,028 hold buffers)
+     - 20.3
+     - 0.0
+     - 14.6 (SS and FF)
+     -
+     -
+     -
+     - scripted_clock_tree.rst
+   * - fecad6d scripted clock tree, global route
+     - global route, slew repair, second global route
+     - -15.5
+     - -54.6
+     - 28.9 (SS)
+     - 0 congested edges
+     -
+     -
+     - scripted_clock_tree.rst
+   * - fecad6d scripted clock tree, detailed route
+     - detailed route, 5 passes (extracted)
+     - 14.8
+     - 0.0
+     - 8.8 (FF)
+     - 0 congested edges
+     - 17,722 first pass, 0 last
+     -
+     - scripted_clock_tree.rst
+   * - fecad6d scripted clock tree, ECO and sign-off run 1
+     - ECO (197 slew buffers), fill and GDS
+     - 16.6
+     - 0.0
+     - 7.5 (FF)
+     -
+     - 0
+     - 86,384 standard cells
+     - scripted_clock_tree.rst
