@@ -355,7 +355,7 @@ Scan
 
 Every flop is swapped for the kit's scan flop of the same drive and threshold (``SDFH``) after the floorplan, with SE on ``scan_en``. After global placement the flops are stitched into sixteen chains by location: the core is cut into sixteen stripes of equal flop count, and each chain snakes up its stripe. A synchronizer's first stage is always stitched straight into its own second stage, so no chain ends on a first stage. The chains hold 421 or 422 flops. ``SDFH`` has only an inverted output, so a chain inverts when its length is odd, and the scan shift check takes each chain's length and polarity from the netlist. ``scan_en`` and ``test_mode`` are buffered at their ports and fanned out by trees of their own.
 
-Scan shift runs at 100 MHz. In test mode ``clk_ctrl`` is ``clk``, so the chains mix registers of both domains without lockup latches. The scripted clock tree puts the control registers on the mean arrival at SS, and in the first run with it the 28 hops between ``clk`` and ``clk_ctrl`` registers held by 43 ps or more at FF, so no lockup latch is needed. OpenSTA cannot time the shift modes, because ``test_mode`` holds every gate's SE high and it then passes no clock edge through the gates, so the project's scan-crossing report times the hops with the functional clocks and ``scan_en`` held high. The flow's hold repair already covers the scan inputs with ``scan_en`` held low, since their hold checks do not depend on it. Most hold buffers sit on scan hops (3,009 of 3,359 in that run), because the chains are stitched by position and neighbours in a chain often hang on different clock gates.
+Scan shift runs at 100 MHz. In test mode ``clk_ctrl`` is ``clk``, so the chains mix registers of both domains without lockup latches. The scripted clock tree puts the control registers on the mean arrival at SS, and in the first run with it the 28 hops between ``clk`` and ``clk_ctrl`` registers held by 43.2 ps or more at FF, so no lockup latch is needed. OpenSTA cannot time the shift modes, because ``test_mode`` holds every gate's SE high and it then passes no clock edge through the gates, so the project's scan-crossing report times the hops with the functional clocks and ``scan_en`` held high. The flow's hold repair already covers the scan inputs with ``scan_en`` held low, since their hold checks do not depend on it. Most hold buffers sit on scan hops (3,009 of 3,766 in the final database of that run), because the chains are stitched by position and neighbours in a chain often hang on different clock gates.
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 Scripted clock tree, slew repair at global route, and sign-off
 =============================================================
 
-This run rebuilt the tile from synthesis with the clock tree built by our own script, the core reset synchronizer placed among its loads, slew repair after the tree and on the global route estimate, and the outline fixed since the RTL freeze. The RTL differs from the frozen netlist only in the cleanup of the window feed's loop variables and the drain's function locals, which synthesizes to the same 74,441 instances. The flow's stages ran from the files of commit fecad6d, sign-off ran on that database (run 1), and the ECO stage then ran again from the same routed database with three fixes, followed by a second sign-off (run 2, commit RUN2_COMMIT).
+This run rebuilt the tile from synthesis with the clock tree built by our own script, the core reset synchronizer placed among its loads, slew repair after the tree and on the global route estimate, and the outline fixed since the RTL freeze. The RTL differs from the frozen netlist only in the cleanup of the window feed's loop variables and the drain's function locals, which synthesizes to the same 74,441 instances. The flow's stages ran from the files of commit fecad6d, sign-off ran on that database (run 1), and the ECO stage then ran again from the same routed database with three fixes, followed by a second sign-off (run 2, at commit 862be2d, whose flow files are those of c359243). Run 3 repeated sign-off on the same database at commit 8018ac0, once the pending list had been brought up to date.
 
 Flow
 ----
@@ -31,8 +31,11 @@ Flow
      - 35 min
      - 17,722, 2,367, 1,470, 36, 1 and 0 markers
    * - ECO (run 1)
-     - 15 min
-     - extracted before: setup +14.8 ps, hold +23.0 ps (SS) and +8.8 ps (FF). 197 slew buffers, 0 markers after.
+     - 27 min
+     - extracted before: setup +14.8 ps, hold +23.0 ps (SS) and +8.8 ps (FF). 197 slew buffers in 140 nets, 792 nets rerouted, 0 markers after.
+   * - ECO (runs 2 and 3)
+     - 30 min
+     - slew repair with BUFx4 and up, hold of the AXI inputs counted as in the shift modes (547 hold buffers), clk_tap_34 rerouted. 158 slew buffers in 108 nets, 2,468 nets rerouted from 5,250 markers to 0. Setup +15.4 ps, hold +23.0 ps (SS) and +7.5 ps (FF) after.
    * - Fill and GDS
      - 1 min
      -
@@ -42,7 +45,7 @@ The global route now repairs slew on its own estimate and then routes the whole 
 Clock tree
 ----------
 
-.. list-table:: Clock tree on extracted wires, ``func_aged`` (``scripts/clock_tree_report.tcl``)
+.. list-table:: Clock tree on extracted wires of the final database (runs 2 and 3), ``func_aged`` (``scripts/clock_tree_report.tcl``)
    :header-rows: 1
 
    * - Figure
@@ -51,11 +54,11 @@ Clock tree
      - This run, FF
    * - Skew over the registers on ``clk``
      - 124 ps
-     - 39.4 ps
+     - 39.1 ps
      - 27.5 ps
    * - Insertion delay, least to most (mean)
      - 266 to 449 ps
-     - 223.0 to 314.4 ps (291.8)
+     - 223.0 to 314.1 ps (291.8)
      - 141.6 to 199.5 ps (183.2)
    * - Worst clock-pin transition
      - 185 ps
@@ -63,7 +66,7 @@ Clock tree
      - 44.1 ps
    * - SRAM clocks against the mean register
      - 19 ps early to 9 ps late
-     - 8.3 ps early to 12.3 ps late
+     - 7.5 ps early to 12.3 ps late
      -
    * - Delay buffers
      - 8 in series on the trunk
@@ -71,15 +74,51 @@ Clock tree
      - 0
    * - Hold buffers
      - 6,186
-     - 3,359 in the final database
+     - 3,766 in the final database
      -
 
-Of the 3,359 hold buffers, 3,009 sit on scan hops (from a register's output to the next register's scan input) and 350 on functional paths (``scripts/scan_crossings.tcl``). The chains are stitched by position, not by clock branch, so neighbours in a chain often hang on different gates, and a hop with no logic needs a buffer to cover their skew with the OCV derates and the 15 ps margin. The 28 hops between ``clk`` and ``clk_ctrl`` registers hold by 43.1 ps or more at FF, and the worst scan hop by 7.5 ps, so no lockup latch is needed.
+Of the 3,766 hold buffers in the final database, 3,009 sit on scan hops (from a register's output to the next register's scan input) and 757 on functional paths, 547 of them added by the ECO for the AXI inputs (``scripts/scan_crossings.tcl``, ``scripts/clock_tree_report.tcl``). The chains are stitched by position, not by clock branch, so neighbours in a chain often hang on different gates, and a hop with no logic needs a buffer to cover their skew with the OCV derates and the 15 ps margin. The 28 hops between ``clk`` and ``clk_ctrl`` registers hold by 43.2 ps or more at FF, and the worst scan hop by 7.6 ps, so no lockup latch is needed.
 
 Sign-off
 --------
 
-RUN_TABLE
+.. list-table:: Sign-off runs on the database of this run
+   :header-rows: 1
+
+   * - Check
+     - Run 1 (fecad6d)
+     - Runs 2 and 3 (862be2d, 8018ac0)
+   * - Verdict
+     - SIGNOFF FAIL: 24 passed; drc, slack and clocks failed; electrical open
+     - Run 2: SIGNOFF FAIL, 25 passed; drc and clocks failed; electrical open. Run 3: RUN3_VERDICT
+   * - Setup (worst of every mode and corner)
+     - +16.6 ps (func_aged, SS)
+     - +15.4 ps (func_aged, SS)
+   * - Hold
+     - -13.6 ps in shift_aged at FF, on 60 AXI inputs (``s_axi_awaddr[9]`` to ``u_ctrl_regs/aw_word[7]``)
+     - +7.6 ps (func_aged, FF, a scan hop in the window feed)
+   * - Slew at SS
+     - 65 pins over 100 ps, worst 180 ps
+     - 179 pins over 100 ps, worst 233 ps
+   * - Clock slew and port skew
+     - pass (worst port register 15 ps from the mean); the two pending rows had to go
+     - pass, 15.6 ps; run 3 with the rows removed
+   * - DRC
+     - one V1.S.2 pair at (217.62, 6.31) um
+     - the same pair
+   * - IR drop, power
+     - 1.91% (12.1 mV), 66.7 mW
+     - 1.91% (12.1 mV), 66.7 mW
+
+Run 1's hold misses came from how the shift modes count inputs. They count every input from the mean clock arrival over all registers, while the functional modes count the AXI inputs from the control registers' own mean. The control registers sit one clock gate deeper, and at FF that gate and the extra load on its feed put them 28 ps after the overall mean, although they sit on it at SS:
+
+::
+
+   clk_h1_3_buffer/Y  0.0950  ->  clk_tap_49_buffer/Y 0.1306  ->  accumulator_gate GCLK 0.1477   (reference register, 0.1503)
+   clk_h1_0_buffer/Y  0.1130  ->  u_ctrl_gate GCLK 0.1399   ->  clk_ctrl_tap_0 0.1613  ->  u_aw_gate GCLK 0.1781
+   slack (shift_aged, FF)  -0.0136 ns
+
+The ECO now adds a second minimum input delay on the AXI inputs, counted from the overall mean as in the shift modes, so that its hold repair sees that relation. Run 2 passed every hold check. Its slew repair, which no longer used BUFx2 and BUFx3, changed three times as many nets as run 1's, and the reroute through the congested window feed raised the slew misses from 65 to 179. A first try with a 40% slew margin changed 30,225 nets and was stopped.
 
 What failed or was not checked
 ------------------------------

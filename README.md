@@ -4,52 +4,54 @@ Gokyo-PEA is a convolution and block-matching array tile for an automotive front
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the final routed and filled database of the first full pass (commit a8dbc87, `make finish`, then `make backend-images`): the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest. The global route's congestion map is `runs/global_route_congestion.png`, and the placed layout of the earlier release flow is `runs/placed_layout.png`.
+The picture is the final routed and filled database of the scripted-clock-tree run (flow at commit c359243, `make finish`, then `make backend-images`): the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest. The clock tree's latency picture is `runs/clock_tree.png`, the clock nets alone are `runs/clock_layout.png`, and the global route's congestion map is `runs/global_route_congestion.png`.
 
 The specification is in `doc/`: the tile plan (`doc/plan.rst`, with the floorplan, clocking and the derivation of sizes and margins), the tile interface (`doc/interface.rst`, ports, registers, descriptors and every meeting of requests) and the design review (`doc/design_review.rst`). `runs/` records the runs that decided something.
 
-The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). The only change since then clears Yosys's conflicting-driver warnings in the window feed and the drain without changing the logic, which a formal equivalence check shows (`scripts/rtl_equiv.sh`). Synthesis repeats exactly: two runs give the same netlist of 74,441 instances.
 
 ## Targets and results
 
-Figures name the commit whose files produced them and the run (make target or `signoff run` groups). Runs are listed in `runs/index.rst`. The sign-off figures come from the latest full `signoff run signoff/pea_tile.toml --record`, at commit db23dc2 on the database of the first full pass after the slew ECO (`runs/signoff_first_pass.rst`, `runs/signoff.csv`). The first run, at a8dbc87 before that ECO, is in the same record.
+Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. The sign-off figures come from `signoff run signoff/pea_tile.toml --record` at commit 8018ac0 (run 3 in `runs/scripted_clock_tree.rst`, figures in `runs/signoff.csv`) on the database that the flow built from the files of commit c359243. Runs 1 and 2 of the same record are on the same routed database with a lighter and the final ECO.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | db23dc2, `signoff run` |
-| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | db23dc2, `signoff run` |
-| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | db23dc2, `signoff run` |
-| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | db23dc2, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | db23dc2, `signoff run` |
-| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6 (74,421 / 83,275 / 92,695 for 6 / 7 / 8 at the trial), 89,700 standard cells in the final layout | a8dbc87 `make synth`, db23dc2 `signoff run` |
-| Outline | 2:1, 50% starting utilization | die 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um, 49.1% at the floorplan, 56.4% in the final layout | a8dbc87 `make floorplan`, db23dc2 `signoff run` |
-| Setup, every mode, SS and FF (and TT) | no negative slack | +3.7 ps (func_aged at SS) | db23dc2, `signoff run` |
-| Hold, every mode, SS and FF (and TT) | no negative slack | +3.8 ps (func_aged at FF) | db23dc2, `signoff run` |
-| Slew | 100 ps on data, 60 ps on clocks | **missed**: 198 data pins over at SS (worst 282 ps; 603 before the slew ECO); one flop clock pin at 141 ps at TT | db23dc2, `signoff run` |
-| Port skew at port registers | 50 ps | **missed**: 53.3 ps at SS (23 of 360 registers) | db23dc2, `signoff run` |
-| Clock transition at every clock pin, SS and FF | 60 ps | **missed**: 45 pins at SS, 31 at FF, worst 185 ps | db23dc2, `scripts/clock_tree_report.tcl` |
-| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 102 of 853 nets, 0.1 to 8.3 um each | db23dc2, `scripts/clock_layers.tcl` |
-| Clock skew and insertion delay | as planned | 124 ps skew, 266 to 449 ps at SS; SRAM clocks 19 ps early to 9 ps late | db23dc2, `scripts/clock_tree_report.tcl` |
-| Static IR drop at SS | at most 2.5% per rail | 1.92% (12.1 mV) | db23dc2, `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers judged (on 68 of 338 windows), LVS clean | db23dc2, `signoff run` |
-| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 510 mm of wire | db23dc2, `signoff run` |
-| SLVT share | at most 28% of instances | 22.7% | db23dc2, `scripts/vt_share.tcl` |
-| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS | db23dc2, `scripts/scan_shift.sh` |
-| Power | reported | 69.5 mW on the workload (42.9 mW in the SRAMs) | db23dc2, `signoff run` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, clocks and electrical are pending (SIGNOFF FAIL at a8dbc87, before the list) | db23dc2, `signoff run` |
+| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | 8018ac0, `signoff run` |
+| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | 8018ac0, `signoff run` |
+| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | 8018ac0, `signoff run` |
+| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | 8018ac0, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 8018ac0, `signoff run` |
+| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6, 86,892 standard cells in the final layout | c359243 `make synth`, `make vt-share` |
+| Outline | 2:1, 50% starting utilization, die at most 33,600 um2 | die 259.2 x 129.6 um (33,592 um2) fixed since the freeze, core 254.88 x 125.28 um, 49.1% at the floorplan | c359243 `make floorplan`, 8018ac0 `signoff run` |
+| Setup, every mode, SS and FF (and TT) | no negative slack | +15.4 ps (func_aged at SS) | 8018ac0, `signoff run` |
+| Hold, every mode, SS and FF (and TT) | no negative slack | +7.6 ps (func_aged at FF) | 8018ac0, `signoff run` |
+| Slew | 100 ps on data, 60 ps on clocks | **missed** on data: 179 pins over at SS (worst 233 ps), all in the window feed. Clocks: worst 43.3 ps at TT | 8018ac0, `signoff run` |
+| Port skew at port registers | 50 ps | 15.6 ps at SS | 8018ac0, `signoff run` |
+| Clock transition at every clock pin, SS and FF | 60 ps | 53.3 ps at SS, 44.1 ps at FF | c359243, `make clock-tree` |
+| Clock skew and insertion delay | 40 ps and 330 ps at SS, 25 ps and 200 ps at FF (tile plan, Clock tree) | 39.1 ps, 223.0 to 314.1 ps (mean 291.8) at SS; 27.5 ps, 141.6 to 199.5 ps (mean 183.2) at FF; SRAMs 7.5 ps early to 12.3 ps late; no delay buffers | c359243, `make clock-tree` |
+| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 32 of 101 nets, 0.1 to 6.6 um each | c359243, `make clock-layers` |
+| Hold buffers | as few as the skew allows | 3,766 (6,186 in the first full pass), 3,009 of them on scan hops and 547 added by the ECO for the AXI inputs | c359243, `make clock-tree`, `make scan-crossings` |
+| Static IR drop at SS | at most 2.5% per rail | 1.91% (12.1 mV) | 8018ac0, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | **missed**: one V1.S.2 pair (on 68 of 338 windows); LVS clean | 8018ac0, `signoff run` |
+| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 499 mm of wire | 8018ac0, `signoff run` |
+| SLVT share | at most 28% of instances | 23.0% | c359243, `make vt-share` |
+| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS; scan hops hold by 7.6 ps or more at FF, the 28 between clk and clk_ctrl registers by 43.2 ps | c359243, `make scan-check`, `make scan-crossings` |
+| Power | reported | 66.7 mW on the workload (42.9 mW in the SRAMs) | 8018ac0, `signoff run` |
+| Sign-off | SIGNOFF PASS | RUN3_VERDICT | 8018ac0, `signoff run` |
 
 ## What is open
 
 The tile is **not signed off**. Every miss of the sign-off run and of the project's own scripts stands in `signoff/pending` with its figure and cause:
 
-- Slew: 198 data pins over 100 ps at SS (worst 282 ps), on window-feed nets that routed longer than their placement estimate. The ECO stage's slew repair on extracted parasitics took the count from 603, but it estimates the nets that it changes by wire load, so part of each repair falls short.
-- Clock transitions: 45 clock pins over 60 ps at SS and 31 at FF, and one flop clock pin at 141 ps at TT in sign-off. The tree builder's register tree has upper-level nets with no buffer between the branch and the leaf buffers.
-- Port skew: the east band's output registers are clocked up to 53 ps before the mean at SS.
-- Clock layers: 102 short clock nets above the leaf level carry some wire on M2 to M4. Clock nets above the leaf level get double spacing on M5 to M7 but not double width, which broke the technology's rectangle-only rule at every via (tile plan, section Clock tree).
-- The clock tree is built by `clock_tree_synthesis` from a root buffer at the pin, with the SRAM clock pins hung on the register tree afterwards. The hand-built trunk and H-tree of the plan are not in the flow.
-- Global routing does not repair timing, because its incremental route stops with GRT-0228 once M2 and M3 are reserved (`runs/detailed_route_trials.rst`). Timing is repaired by the ECO stage after detailed routing instead.
-- The scan chains cross between `clk` and `clk_ctrl` registers without lockup latches. The two clocks are one clock in test mode, hold repair covers those hops, and shift-mode sign-off passes.
-- Synthesis is not exactly repeatable here: the same RTL gave 74,456 and 74,486 instances in two runs of `make synth`.
+- Slew: 179 data pins over 100 ps at SS (worst 233 ps), all in the window feed. The ECO stage reroutes the nets that it changes through the congested feed, where the new routes ran 4 to 7 times their pin box, and its slew repair estimates those nets from placement. Run 1 of the same database, with a lighter ECO, had 65 pins but missed hold in the shift modes; the ECO that fixed the hold rerouted 2,468 nets and brought the slew count back up.
+- DRC: one pair of V1 vias at (217.62, 6.31) um breaks V1.S.2, a rule that the router does not check. It is the router's access to the west end of one ICGx8DC's CLK pin, and rerouting the net left it in place.
+- Clock layers: 32 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond pin access, nearly all of them taps that drive clock gates a few microns apart.
+
+Other limits of what was done:
+
+- The automotive grade set-up (`constraints/grade.tcl`), the standalone hand-off constraints, the hand-off views and the integration notes landed after the run above and have not been through a full rebuild. The grade's restructuring of the constraints gives the same timing in every mode (byte-identical reports on the synthesized netlist and on a clock-tree database), but its content changes the stages' checksums, so the next `make` rebuilds from global placement. The committed views in `handoff/` hold the pin file only, so sign-off's `rebuilt` check will fail until `make handoff` has run on a final database and its views are committed.
+- The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
+- The SRAMs have typical views only, so their timing and power are estimates.
 
 ## Building and testing
 
