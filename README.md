@@ -62,7 +62,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make synth` | ORFS synthesis at SS |
 | `make floorplan`, `make pdn`, `make global_place`, `make place` | the project's own OpenROAD stages, a database each |
 | `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make finish` | clock tree, repair, routing, the timing ECO on extracted wires, fill and GDS |
-| `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share, and pin order against `handoff/pea_tile.pins.csv`, on the final database |
+| `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share, pin order against `handoff/pea_tile.pins.csv`, and hold on the scan hops (`scan-crossings`), on the final database |
+| `make backend-images` | pictures of the routed layout, the congestion map, the clock nets and the clock tree's latencies |
+| `make grade-negative` | the grade set-up refusing every value that would loosen the kit or the grade |
+| `make handoff-sdc`, `make handoff-check`, `make handoff-negative` | standalone constraints of each mode and corner, timed beside the mode files, and the same check refusing a loosened copy |
 | `make backend-negative`, `make scan-negative`, `make reset-check` | the project's own checks, each also on a bad input |
 | `make handoff` | GDS, netlist, parasitics, abstract LEF, Liberty models, pin file, per-mode constraints and manifest under `build/handoff/`, with the model check |
 | `make handoff-model-check`, `make handoff-model-negative` | each Liberty model against the tile's own timing, and the same check refusing a shifted model |
@@ -70,4 +73,4 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
 
-The project needs these tools on the machine: `signoff` (the sign-off command, 1.6d), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys, Verilator, Icarus Verilog, KLayout and Python 3. The layout pictures (`make place-image`, `make backend-images`) also need `xvfb-run` from Debian's `xvfb` package, which CI does not use.
+The project needs these tools on the machine: `signoff` (the sign-off command, 1.6d, which is the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys, Verilator, Icarus Verilog, KLayout and Python 3. The layout pictures (`make place-image`, `make backend-images`) also need `xvfb-run` from Debian's `xvfb` package, which CI does not use.
