@@ -90,7 +90,7 @@ Sign-off
      - Runs 2 and 3 (862be2d, 8018ac0)
    * - Verdict
      - SIGNOFF FAIL: 24 passed; drc, slack and clocks failed; electrical open
-     - Run 2: SIGNOFF FAIL, 25 passed; drc and clocks failed; electrical open. Run 3: RUN3_VERDICT
+     - Run 2: SIGNOFF FAIL, 25 passed; drc and clocks failed; electrical open. Run 3: SIGNOFF OPEN, 26 passed; drc and electrical open on the pending list, nothing failed
    * - Setup (worst of every mode and corner)
      - +16.6 ps (func_aged, SS)
      - +15.4 ps (func_aged, SS)

@@ -37,7 +37,7 @@ Figures name the commit whose files produced them and the run. Runs are listed i
 | SLVT share | at most 28% of instances | 23.0% | c359243, `make vt-share` |
 | Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS; scan hops hold by 7.6 ps or more at FF, the 28 between clk and clk_ctrl registers by 43.2 ps | c359243, `make scan-check`, `make scan-crossings` |
 | Power | reported | 66.7 mW on the workload (42.9 mW in the SRAMs) | 8018ac0, `signoff run` |
-| Sign-off | SIGNOFF PASS | RUN3_VERDICT | 8018ac0, `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN** in run 3: 26 checks pass, and drc and electrical are open on the pending list | 8018ac0, `signoff run` |
 
 ## What is open
 
