@@ -206,48 +206,48 @@ The figures below come from the runs named beside them. Those marked "final run"
      - fixed
    * - F5
      - Insertion delay at SS (``func_aged``, extracted)
-     - 266 to 449 ps, mean 396 ps
-     - ``make clock-tree``, db23dc2 (mean at a8dbc87)
+     - 223.0 to 314.1 ps, mean 291.8 ps
+     - ``make clock-tree``, flow files of c359243
      - final run
    * - F6
      - Insertion delay at FF
-     - not yet recorded
-     - ``make clock-tree`` (fast)
+     - 141.6 to 199.5 ps, mean 183.2 ps
+     - ``make clock-tree`` (fast), flow files of c359243
      - final run
    * - F7
      - Clock skew at SS
-     - 124 ps
-     - ``make clock-tree``, db23dc2
+     - 39.1 ps (27.5 ps at FF)
+     - ``make clock-tree``, flow files of c359243
      - final run
    * - F8
      - Port registers from the mean arrival at SS
-     - within 53.3 ps (23 of 360 beyond 50 ps)
-     - ``signoff run``, db23dc2
+     - within 15.6 ps (0 of 360 beyond 50 ps)
+     - ``signoff run`` 3, 8018ac0
      - final run
    * - F9
      - Worst setup and hold slack
-     - +3.7 ps (``func_aged``, SS), +3.8 ps (``func_aged``, FF)
-     - ``signoff run``, db23dc2
+     - +15.4 ps (``func_aged``, SS), +7.6 ps (``func_aged``, FF)
+     - ``signoff run`` 3, 8018ac0
      - final run
    * - F10
      - Static drop at SS, worst rail
-     - 1.92% (12.1 mV)
-     - ``signoff run``, db23dc2
+     - 1.91% (12.1 mV)
+     - ``signoff run`` 3, 8018ac0
      - final run
    * - F11
      - Left to the SoC grid and package
-     - 0.58% (3.6 mV), that is 2.5% less F10
+     - 0.59% (3.7 mV), that is 2.5% less F10
      - from F10
      - final run
    * - F12
      - Power on the workload
-     - 69.5 mW, 42.9 mW of it in the SRAMs
-     - ``signoff run``, db23dc2
+     - 66.7 mW, 42.9 mW of it in the SRAMs
+     - ``signoff run`` 3, 8018ac0
      - final run
    * - F13
      - SLVT share
-     - 22.7%
-     - ``make vt-share``, db23dc2
+     - 23.0%
+     - ``make vt-share``, flow files of c359243
      - final run
    * - F14
      - Scan chains
@@ -260,14 +260,13 @@ Open items
 
 The tile is not signed off. These items stand open, each with its figure in ``signoff/pending``:
 
-- 198 data pins over the 100 ps slew limit at SS, on window-feed nets.
-- Clock pins over the 60 ps transition limit at SS and FF, from upper-level tree nets without a buffer between branch and leaf buffers.
-- Port registers further than 50 ps from the mean arrival (F8). They are east-band output registers clocked early, which takes that much from the hold margin at the feature stage's inputs.
-- 102 clock nets above the leaf level with short wires below M5.
+- 179 data pins over the 100 ps slew limit at SS (worst 233 ps), on window-feed nets.
+- One pair of V1 vias at (217.62, 6.31) um that breaks the deck's V1.S.2.
+- 32 clock nets above the leaf level with 0.1 to 6.6 um of wire below M5 beyond pin access.
 
 The hand-off itself has these gaps:
 
 - The committed views in ``handoff/`` other than the pin file, and the figures above, are to be taken from the final run.
-- The standalone constraints and the grade set-up come from the targets ``handoff-sdc`` and ``handoff-check`` and from ``constraints/grade.tcl``. Until they exist, ``make handoff`` stops.
+- The standalone constraints and the grade set-up come from the targets ``handoff-sdc`` and ``handoff-check`` and from ``constraints/grade.tcl``. They have been tried on a clock-tree database, not yet on a final one.
 - No timing model is written for the shift modes, so scan timing at the SoC needs the tile's netlist and parasitics.
 - Each model gives one clock-to-output per arc, the latest at SS and the earliest at FF. Hold at SS and setup at FF across the boundary are therefore judged against the other side of the spread.
