@@ -272,3 +272,22 @@ proc report_markers {report} {
   close $file
   return $count
 }
+
+# Parasitics for the reports on a database
+# A routed database is extracted, anything earlier is estimated from placement. Returns 1 when
+# the wires were extracted.
+proc load_report_parasitics {spef} {
+  global platform_dir
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      file mkdir [file dirname $spef]
+      write_spef $spef
+      read_spef $spef
+      return 1
+    }
+  }
+  estimate_parasitics -placement
+  return 0
+}

@@ -23,24 +23,8 @@ if {$corner eq "slow"} {
 set_estimate_rc
 
 # Parasitics
-# A routed database is extracted, anything earlier is estimated from placement.
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file mkdir build/flow/tmp
-  write_spef build/flow/tmp/clock_tree_$corner.spef
-  read_spef build/flow/tmp/clock_tree_$corner.spef
-} else {
-  estimate_parasitics -placement
-}
+set routed [load_report_parasitics build/flow/tmp/clock_tree_$corner.spef]
 set ::clock_tree_built 1
 read_constraints constraints/func_aged.sdc
 set_propagated_clock [all_clocks]

@@ -17,23 +17,9 @@ read_fast_corner
 set_estimate_rc
 set block [ord::get_db_block]
 
-# Parasitics as in the clock-tree report: extracted when routed, estimated otherwise
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file mkdir build/flow/tmp
-  write_spef build/flow/tmp/scan_crossings.spef
-  read_spef build/flow/tmp/scan_crossings.spef
-} else {
-  estimate_parasitics -placement
-}
+# Parasitics
+set routed [load_report_parasitics build/flow/tmp/scan_crossings.spef]
+
 # The scan hops are timed with the functional clocks and scan_en held high. The shift modes hold
 # test_mode high, which holds every clock gate's SE high, and OpenSTA then passes no clock edge
 # through the gates, so it would leave the gated registers untimed. Hold needs no period, and in

@@ -49,7 +49,7 @@ The tile is **not signed off**. Every miss of the sign-off run and of the projec
 
 Other limits of what was done:
 
-- The automotive grade set-up (`constraints/grade.tcl`), the standalone hand-off constraints, the hand-off views and the integration notes landed after the run above and have not been through a full rebuild. The grade's restructuring of the constraints gives the same timing in every mode (byte-identical reports on the synthesized netlist and on a clock-tree database), but its content changes the stages' checksums, so the next `make` rebuilds from global placement. The repair stage after the tree also changed after the run, in a comment only (its scan-hop hold pass is a check, since the first pass already covers the scan inputs). The committed views in `handoff/` hold the pin file only, so sign-off's `rebuilt` check will fail until `make handoff` has run on a final database and its views are committed.
+- The automotive grade set-up (`constraints/grade.tcl`), the standalone hand-off constraints, the hand-off views and the integration notes landed after the run above and have not been through a full rebuild. The grade's restructuring of the constraints gives the same timing in every mode (byte-identical reports on the synthesized netlist and on a clock-tree database), but its content changes the stages' checksums. Two more changes after the run touch the stages' inputs without changing what they do: a comment in the repair stage after the tree (its scan-hop hold pass is a check, since the first pass already covers the scan inputs) and a procedure in the kit file that the clock-tree and scan-crossing reports now share. The next `make` therefore rebuilds from the floorplan. The committed views in `handoff/` hold the pin file only, so sign-off's `rebuilt` check will fail until `make handoff` has run on a final database and its views are committed.
 - The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
 - The SRAMs have typical views only, so their timing and power are estimates.
 
