@@ -35,7 +35,7 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.sum
 
 global_route: $(FLOW)/global_route.odb
 
-$(FLOW)/route.sum: $(FLOW)/global_route.odb flow/route.tcl flow/kit.tcl FORCE
+$(FLOW)/route.sum: $(FLOW)/global_route.odb flow/route.tcl flow/via_keepouts.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
@@ -44,14 +44,18 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 
 route: $(FLOW)/route.odb
 
-# Timing ECO on the routed database
-$(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/extract.tcl flow/eco.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
+# Timing ECO on the routed database, in two rounds, each on the extraction of its input (the first
+# round writes its own)
+$(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/extract.tcl flow/eco.tcl flow/via_keepouts.tcl flow/clock_nets.tcl \
+  flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.sum
-	$(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
-	$(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
-	grep -h "^routed:\|^after eco:\|^eco" $(LOGS)/eco.log
+	STAGE=route $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
+	ECO_ROUND=1 $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_1.log 2>&1 || { tail -20 $(LOGS)/eco_1.log; exit 1; }
+	grep -h "^round\|^eco" $(LOGS)/eco_1.log
+	ECO_ROUND=2 $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	grep -h "^round\|^eco" $(LOGS)/eco.log
 
 eco: $(FLOW)/eco.odb
 

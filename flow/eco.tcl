@@ -2,9 +2,21 @@
 
 source flow/kit.tcl
 source flow/clock_nets.tcl
+source flow/via_keepouts.tcl
 set_thread_count 14
 
-read_db build/flow/route.odb
+# Rounds
+# The first round repairs slew, setup and hold on the routed database. Its new nets are routed
+# through a full neighbourhood, so the second round repairs what their routes break, on the
+# extraction of the first round's result.
+set round $env(ECO_ROUND)
+set stages {1 {route eco_1} 2 {eco_1 eco}}
+if {![dict exists $stages $round]} {
+  error "ECO_ROUND must be 1 or 2, not $round"
+}
+lassign [dict get $stages $round] input output
+
+read_db build/flow/$input.odb
 read_two_corners
 set_dont_use $dont_use_cells
 set_estimate_rc
@@ -14,14 +26,14 @@ set block [ord::get_db_block]
 # They come from a session of their own (flow/extract.tcl), because extract_parasitics drops the
 # router's patches from the database, and the routing below then finds broken nets.
 foreach corner {slow fast} {
-  read_spef -corner $corner build/flow/tmp/route.spef
+  read_spef -corner $corner build/flow/tmp/$input.spef
 }
 
 set ::clock_tree_built 1
 read_constraints constraints/func_aged.sdc
 set_propagated_clock [all_clocks]
 
-report_corner_slacks "routed"
+report_corner_slacks "round $round, routed"
 
 # Cells and connections before the repair
 set before {}
@@ -50,7 +62,7 @@ global_route -start_incremental
 repair_clock_nets
 set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin [expr {$round == 1 ? 20 : 10}] -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 
@@ -67,10 +79,27 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Legalization
+# Only new and resized cells move. When their neighbours moved too, the first scripted-tree run
+# rerouted 2,468 nets, and in the congested window feed those routes ran up to four times their
+# global route of the routed database, which left 179 slew misses.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set held [hold_clock_cells]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 release_clock_cells $held
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 check_supplies
@@ -102,48 +131,37 @@ dict for {name net} $changed {
     incr unwired
   }
 }
-puts "eco: [dict size $changed] changed nets, $unwired wires removed"
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco.rpt
-
-# Nets rerouted for sign-off's DRC
-# The deck's V1.S.2 (corner-to-corner spacing of two V1 with M2 end caps, which the router does not
-# check) found one pair at (217.62, 6.31) um in the first scripted-tree run, on a via of clk_tap_34.
-# The net keeps its global route, so only the detailed router sees it: an incremental global route
-# that rips up a net with a non-default rule underflows its usage count (GRT-0228).
-foreach name {clk_tap_34} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name to reroute"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set changed $name $net
-}
+puts "eco round $round: [dict size $changed] changed nets, $unwired wires removed"
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_${output}.rpt
 
 # Routing of the changed nets, and of what detailed routing left
-set drc_count [report_markers build/flow/reports/route_drc.rpt]
+set drc_report [expr {$round == 1 ? "build/flow/reports/route_drc.rpt" : "build/flow/reports/eco_1_drc.rpt"}]
+set drc_count [report_markers $drc_report]
 if {[dict size $changed] || $drc_count} {
   set_routing_layers -signal M2-M7 -clock M5-M7
-  file delete build/flow/reports/eco_drc.rpt
-  detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set drc_count [report_markers build/flow/reports/eco_drc.rpt]
+  set keepouts [add_via_keepouts]
+  file delete build/flow/reports/${output}_drc.rpt
+  detailed_route -output_drc build/flow/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+  remove_via_keepouts $keepouts
+  set drc_count [report_markers build/flow/reports/${output}_drc.rpt]
 }
-puts "eco detailed route: $drc_count violations"
+puts "eco round $round detailed route: $drc_count violations"
 
 # Violations left here are judged by sign-off's DRC on the GDS. The database is written before
 # the extraction below, which drops the router's patches.
-write_db build/flow/eco.odb
+write_db build/flow/$output.odb
 
 # Timing after the ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/tmp/eco.spef
+write_spef build/flow/tmp/$output.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner build/flow/tmp/eco.spef
+  read_spef -corner $corner build/flow/tmp/$output.spef
 }
-report_corner_slacks "after eco"
+report_corner_slacks "round $round, after eco"
+report_check_types -max_slew -violators -digits 1 > build/flow/reports/${output}_slew.rpt
+puts "round $round, after eco: [sta::max_slew_violation_count] pins over their slew limit"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > build/flow/reports/eco_setup.rpt
+  -fields {slew capacitance fanout} -digits 1 > build/flow/reports/${output}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -scenes fast -digits 1 > build/flow/reports/eco_hold_fast.rpt
+  -scenes fast -digits 1 > build/flow/reports/${output}_hold_fast.rpt

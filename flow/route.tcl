@@ -1,6 +1,7 @@
 # pea_tile detailed routing
 
 source flow/kit.tcl
+source flow/via_keepouts.tcl
 # Detailed routing takes most of the run, so it gets all but one core of the 15-core host.
 set_thread_count 14
 
@@ -10,8 +11,10 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal M2-M7 -clock M5-M7
+set keepouts [add_via_keepouts]
 detailed_route -output_drc build/flow/reports/route_drc.rpt -output_maze build/flow/logs/route_maze.log \
   -droute_end_iter 64 -verbose 1
+remove_via_keepouts $keepouts
 
 # Antennas
 # The technology LEF gives ASAP7 no antenna rules, so this is expected to find nothing.
