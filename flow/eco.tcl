@@ -36,9 +36,15 @@ set_propagated_clock [all_clocks]
 report_corner_slacks "round $round, routed"
 
 # Cells and connections before the repair
+# A cell that only changes its threshold voltage keeps its layout, its place and its wires, so the
+# flavour is left out of the comparison.
+proc footprint {inst} {
+  regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+  return [list {*}[$inst getLocation] $cell]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [footprint $inst]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -52,17 +58,46 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Slew on extracted wires
-# In the first scripted-tree run, the 65 pins that sign-off still found over 100 ps at SS were on
-# window-feed nets that this stage had rerouted: BUFx2 repair buffers and their neighbours, whose
-# new routes ran 4 to 7 times their pin box through the congested feed. The repair therefore uses
-# BUFx4 and up. A 40% margin instead of 20% changed 30,225 nets in a trial, a third of the design,
-# and was stopped. scan_en and test_mode are constant under the functional case
-# analysis, so repair_design leaves their nets alone, while the shift modes judge their slew too.
-# The case analysis is lifted for the repair.
+# scan_en and test_mode are constant under the functional case analysis, so repair_design would
+# leave their nets alone, while the shift modes judge their slew too. The case analysis is lifted
+# for the repair. Repair buffers are BUFx4 and up, because BUFx2 buffers in the congested window
+# feed missed again on their new routes. A 40% margin changed a third of the nets in a trial.
 repair_clock_nets
-set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin [expr {$round == 1 ? 20 : 10}] -cap_margin 10
+
+# Slew by flavour
+# A driver whose net misses its slew limit, less the repair's margin, first takes the SLVT flavour
+# of the same cell, which leaves the wires in place. In the first round of the last run, every net
+# that was resized instead came back from its new route at about twice its old length, and missed
+# again.
+set slew_margin [expr {$round == 1 ? 20 : 10}]
+set_max_transition [expr {$grade(data_transition) * (100 - $slew_margin) / 100.0}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $grade(data_transition) [current_design]
+set drivers {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $slew_report] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set swapped 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_(L|R)$} $master {_SL} faster]} continue
+  set cell [get_lib_cells -quiet */$faster]
+  if {![llength $cell] || [get_property [lindex $cell 0] dont_use]} continue
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex $cell 0]
+  incr swapped
+}
+puts "round $round: [dict size $drivers] drivers over their slew limit, $swapped of them to SLVT"
+
+set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
+repair_design -slew_margin $slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 
@@ -88,7 +123,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [lindex [footprint $inst] 2]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -107,8 +142,7 @@ check_supplies
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
