@@ -81,17 +81,16 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIO
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {![llength $pin]} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $cell] $cell
   }
 }
 set swapped 0
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regsub {_(L|R)$} $master {_SL} faster]} continue
-  set cell [get_lib_cells -quiet */$faster]
-  if {![llength $cell] || [get_property [lindex $cell 0] dont_use]} continue
-  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex $cell 0]
+dict for {name cell} $drivers {
+  if {![regsub {_(L|R)$} [get_property $cell ref_name] {_SL} faster]} continue
+  set faster_cell [lindex [get_lib_cells -quiet */$faster] 0]
+  if {$faster_cell eq "" || [get_property $faster_cell dont_use]} continue
+  replace_cell $cell $faster_cell
   incr swapped
 }
 puts "round $round: [dict size $drivers] drivers over their slew limit, $swapped of them to SLVT"
