@@ -394,6 +394,13 @@ On a trial placement with placement estimates at SS, the script gave registers b
 
 Every clock net above the leaf level is routed on M5 to M7 only, with double spacing. Double width is not used there. A first detailed route with wider wires broke the technology LEF's rectangle-only rule at every via onto them, and the DRC deck refuses even multiples of the minimum width on those layers. The project's clock-layer report lists every such net with its layers and fails if one has wire below M5 beyond pin access.
 
+Routing and ECO
+---------------
+
+The ICGx8DC clock gates carry M2 and V1 inside their CLK and GCLK pins. The router lands its own V1 on the pins' M1 beside those cuts, and since both are on the same net it applies no cut spacing there. The DRC deck does, and its V1.S.2 asks 23 nm corner to corner between two V1 with M2 end caps, which one such pair broke in the scripted-tree run. Detailed routing therefore runs with small V1 obstructions, 23 nm square, at the four corners of every V1 inside a clock gate's pins. They are removed before the database is written, so they never reach the DEF or the GDS.
+
+The timing ECO works on the extracted routed database in two rounds, the second on the extraction of the first's result. Each round fixes slew, then setup and hold. A driver whose net misses its slew limit less the round's margin (20% in the first round, 10% in the second) is first swapped for the SLVT flavour of the same cell. The flavours share their layout, so the net keeps its wires. Only then does ``repair_design`` resize or buffer what is left. In legalization only the new and resized cells move, and only their nets are routed again. The window feed is the most congested part of the tile, and there an incremental route ran a changed net at about twice its old length, so a resized driver could miss again on its new wire. In the scripted-tree run, where the legalization moved neighbours too, the ECO rerouted 2,468 nets and left 179 slew misses.
+
 Scan
 ----
 

@@ -100,7 +100,8 @@ handoff-views: $(HANDOFF_VIEWS)
 # The whole hand-off: views and their check, the standalone constraints on the same database and
 # parasitics and their check, the grade set-up, then the manifest
 handoff: handoff-views handoff-model-check
-	$(MAKE) --no-print-directory handoff-sdc handoff-check HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_PARASITICS)
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_PARASITICS)
+	$(MAKE) --no-print-directory handoff-check HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_PARASITICS)
 	missing=0; \
 	for file in $(HANDOFF_SDC_FILES) $(GRADE_SETUP); do \
 	  [ -s $$file ] || { echo "hand-off: $$file is missing"; missing=1; }; \
