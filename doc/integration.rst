@@ -3,7 +3,7 @@ Gokyo-PEA tile integration notes
 
 The front-camera SoC carries four identical instances of ``pea_tile``, each a hardened block with the same GDS, netlist and views. A tile takes pixels on its west edge from the pixel source, sends results east to the feature stage, and is controlled over AXI4-Lite from the south, where its clock, resets and scan pins also sit. This page gives what chip integration needs to place, clock, power and time a tile. The ports and their behaviour are specified in the Gokyo-PEA tile interface, and the floorplan and clocking are derived in the Gokyo-PEA tile plan.
 
-Every figure that comes from a run stands once, in `Figures`_ at the end, with the run and commit that produced it. The text refers to it by its label (for example F5). Figures marked there are replaced by those of the final run.
+Every figure that comes from a run stands once, in `Figures`_ at the end, with the run and commit that produced it. The text refers to it by its label (for example F5). Figures marked "final" come from the tile's final database and its sign-off run.
 
 Hand-off views
 --------------
@@ -173,7 +173,7 @@ SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. L
 Figures
 -------
 
-The figures below come from the runs named beside them. Those marked "final run" are replaced by the figures of the final run's ``make signoff`` and ``make handoff`` (the sign-off command's record, ``make clock-tree``, ``make vt-share`` and ``make scan-check``). Until then the tile is not signed off, and the list of open items applies.
+The figures below come from the runs named beside them. The layout figures come from the clean rebuild of the tile (flow files of c2ee4d5, with the ECO and fill of 5450cc4) and its sign-off runs at 8ec13aa, which passed in the record and the release run.
 
 .. list-table:: Figures of record
    :header-rows: 1
@@ -183,7 +183,7 @@ The figures below come from the runs named beside them. Those marked "final run"
      - Figure
      - Value
      - Run, commit
-     - Replaced by
+     - Status
    * - F1
      - Die
      - 259.2 x 129.6 um (33,592 um2)
@@ -206,67 +206,63 @@ The figures below come from the runs named beside them. Those marked "final run"
      - fixed
    * - F5
      - Insertion delay at SS (``func_aged``, extracted)
-     - 223.0 to 314.1 ps, mean 291.8 ps
-     - ``make clock-tree``, flow files of c359243
-     - final run
+     - 222.8 to 315.5 ps, mean 291.6 ps
+     - ``make clock-tree``, flow files of 5450cc4
+     - final
    * - F6
      - Insertion delay at FF
-     - 141.6 to 199.5 ps, mean 183.2 ps
-     - ``make clock-tree`` (fast), flow files of c359243
-     - final run
+     - 141.5 to 199.8 ps, mean 183.1 ps
+     - ``make clock-tree`` (fast), flow files of 5450cc4
+     - final
    * - F7
      - Clock skew at SS
-     - 39.1 ps (27.5 ps at FF)
-     - ``make clock-tree``, flow files of c359243
-     - final run
+     - 40.6 ps (27.9 ps at FF)
+     - ``make clock-tree``, flow files of 5450cc4
+     - final
    * - F8
      - Port registers from the mean arrival at SS
-     - within 15.6 ps (0 of 360 beyond 50 ps)
-     - ``signoff run`` 3, 8018ac0
-     - final run
+     - within 16.4 ps (0 of 360 beyond 50 ps)
+     - ``signoff run``, 8ec13aa
+     - final
    * - F9
      - Worst setup and hold slack
-     - +15.4 ps (``func_aged``, SS), +7.6 ps (``func_aged``, FF)
-     - ``signoff run`` 3, 8018ac0
-     - final run
+     - +14.1 ps (``func_aged``, SS), +8.1 ps (``func_aged``, FF)
+     - ``signoff run``, 8ec13aa
+     - final
    * - F10
      - Static drop at SS, worst rail
-     - 1.91% (12.1 mV)
-     - ``signoff run`` 3, 8018ac0
-     - final run
+     - 1.91% (12.1 mV, VSS)
+     - ``signoff run``, 8ec13aa
+     - final
    * - F11
      - Left to the SoC grid and package
      - 0.59% (3.7 mV), that is 2.5% less F10
      - from F10
-     - final run
+     - final
    * - F12
      - Power on the workload
      - 66.7 mW, 42.9 mW of it in the SRAMs
-     - ``signoff run`` 3, 8018ac0
-     - final run
+     - ``signoff run``, 8ec13aa
+     - final
    * - F13
      - SLVT share
-     - 23.0%
-     - ``make vt-share``, flow files of c359243
-     - final run
+     - 23.2%
+     - ``make vt-share``, flow files of 5450cc4
+     - final
    * - F14
      - Scan chains
      - 6,749 flops in 16 chains of 421 or 422
-     - ``make scan-check``, a8dbc87 and db23dc2
-     - final run
+     - ``make scan-check``, flow files of 5450cc4
+     - final
 
 Open items
 ----------
 
-The tile is not signed off. These items stand open, each with its figure in ``signoff/pending``:
+Sign-off passes. One of the project's own targets is missed, and its row stands in ``signoff/pending``:
 
-- 179 data pins over the 100 ps slew limit at SS (worst 233 ps), on window-feed nets.
-- One pair of V1 vias at (217.62, 6.31) um that breaks the deck's V1.S.2.
-- 32 clock nets above the leaf level with 0.1 to 6.6 um of wire below M5 beyond pin access.
+- 33 clock nets above the leaf level carry 0.1 to 6.6 um of wire below M5 beyond pin access. This does not change the tile's boundary timing or its views.
 
 The hand-off itself has these gaps:
 
-- The committed views in ``handoff/`` other than the pin file, and the figures above, are to be taken from the final run.
-- The standalone constraints and the grade set-up come from the targets ``handoff-sdc`` and ``handoff-check`` and from ``constraints/grade.tcl``. They have been tried on a clock-tree database, not yet on a final one.
 - No timing model is written for the shift modes, so scan timing at the SoC needs the tile's netlist and parasitics.
 - Each model gives one clock-to-output per arc, the latest at SS and the earliest at FF. Hold at SS and setup at FF across the boundary are therefore judged against the other side of the spread.

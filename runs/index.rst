@@ -213,3 +213,21 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 86,384 standard cells
      - scripted_clock_tree.rst
+   * - c2ee4d5 clean rebuild, detailed route with V1 keep-outs
+     - detailed route (extracted)
+     - 14.8
+     - 0.0
+     - 9.2 (FF)
+     - 0 congested edges
+     - 0 last
+     -
+     - clean_rebuild.rst
+   * - 5450cc4 clean rebuild, two-round ECO and sign-off at 8ec13aa
+     - ECO (SLVT swaps first), fill and GDS, sign-off and release run
+     - 14.1
+     - 0.0
+     - 8.1 (FF)
+     -
+     - 0
+     - 86,779 standard cells
+     - clean_rebuild.rst

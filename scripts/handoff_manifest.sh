@@ -18,7 +18,7 @@ fi
     echo "# $note"
   done
   echo "file,bytes,sha256"
-  (cd "$folder" && find . -type f ! -path './tmp/*' ! -path './check/*' ! -path './logs/*' ! -name "$(basename "$manifest")" | sed 's|^\./||' | LC_ALL=C sort) |
+  (cd "$folder" && find . -type f ! -path './tmp/*' ! -path './check/*' ! -path './logs/*' ! -name "$(basename "$manifest")" ! -name "$(basename "$manifest").new" | sed 's|^\./||' | LC_ALL=C sort) |
     while read -r file; do
       echo "$file,$(stat -c %s "$folder/$file"),$(sha256sum "$folder/$file" | cut -d' ' -f1)"
     done
