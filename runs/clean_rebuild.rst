@@ -124,5 +124,5 @@ What failed or was not checked
 
 - The clock-layer report still fails: 33 of the 101 clock nets above the leaf level, 25 of them taps, carry 0.1 to 6.6 um of wire on M2 to M4 beyond pin access. The global-route guides of these nets lie on M5 to M7 apart from each pin's own gcell (checked on ``clk_h2_0``, ``clk_h2_2`` and ``clk_tap_38``), so the detailed router leaves its guides there.
 - Clock skew is 40.6 ps at SS and 27.9 ps at FF, against the plan's targets of 40 and 25 ps.
-- Sign-off's DRC reads 68 of the die's 338 windows of 10 um, in the release run as well, so no run has covered every window.
+- Sign-off's DRC reads 68 of the die's 338 windows of 10 um, in the release run as well. Three more draws of the DRC alone, with ``--seed`` 1, 2 and 3, passed on the same database. The number of distinct windows that the four draws covered was not counted, and no run has covered every window.
 - The detailed-routing stage's own log was overwritten by a rerun that make started after the routing had finished and that was stopped within seconds (make had been started before the stage's list of inputs gained ``flow/via_keepouts.tcl``, so the stage's checksum changed once more). Its result is taken from the make log (``detailed route: 0 violations``, 2,089 s) and from its empty marker report. The database was written before the rerun began, and the rerun wrote nothing.
