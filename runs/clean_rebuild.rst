@@ -119,6 +119,41 @@ The project's own checks on the same database (``make backend-checks``, ``make s
 
 ``make handoff`` on the database built every view, and its checks passed: each of the four Liberty models within 0.00 ps of the tile's own timing, and the standalone constraints of every mode and corner within 0.1 ps of the mode files.
 
+Clock-layer trial
+-----------------
+
+To test whether the doubled spacing drives the clock nets below M5, a scratch session took the non-default rule off the 33 failing nets of this run's ECO database, removed their wires and routed them again (4 threads, 33 minutes, 0 markers). The clock-layer report on the result:
+
+::
+
+   clock layers: 18 of 101 nets fail, such as clk_h2_13: 0.1 um below M5 beyond pin access
+
+Fifteen nets came clean, but ``clk_h2_8`` grew from 1.6 to 12.8 um below M5, so the change was not taken into the flow. It counts as the third attempt at the clock-layer target, after the layer range at global route and the scripted tree's driver placement.
+
+Exit criteria
+-------------
+
+Release 1.0 rests on this run. Its figures, from the release run and the project's own scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure
+     - State
+   * - 1. SIGNOFF PASS under the grade, hold fresh and aged
+     - SIGNOFF PASS (record and release run at 8ec13aa), setup +14.1 ps, hold +8.1 ps
+     - met
+   * - 2. Clock nets above the leaf level on M5 to M7 beyond pin access
+     - 33 of 101 nets with 0.1 to 6.6 um below M5
+     - missed, pending after three attempts
+   * - 3. Sustained 5x5 tiles in 32 cycles or fewer, fixed latencies
+     - 28 cycles, latencies 5 and 5 cycles (sign-off bench)
+     - met
+   * - 4. Hand-off views
+     - ``rebuilt`` 6 of 6, models within 0.00 ps, constraints within 0.1 ps
+     - met
+
 What failed or was not checked
 ------------------------------
 

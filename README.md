@@ -40,17 +40,27 @@ Figures name the commit whose files produced them and the run. Runs are listed i
 | Power | reported | 66.7 mW on the workload (42.9 mW in the SRAMs) | 8ec13aa, `signoff run` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, levels, faults and record not applicable); with `--release` SIGNOFF PASS, 30 passed | 8ec13aa, `signoff run` |
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its flow files are those of the clean rebuild above, and the release run (`signoff run signoff/pea_tile.toml --release` at 8ec13aa) passed on its database. The exit criteria stand as follows, all from that database:
+
+| Exit criterion | Figure | State |
+|---|---|---|
+| 1. SIGNOFF PASS at both corners under the grade's derate and transition limits, hold met fresh and aged | SIGNOFF PASS in the record and the release run; setup +14.1 ps, hold +8.1 ps, slew 0 pins over | met |
+| 2. Clock-layer report: every clock net above the leaf level on M5 to M7 beyond pin access | 33 of 101 nets with 0.1 to 6.6 um below M5 | **missed**, pending |
+| 3. Sustained 5x5 tiles in 32 cycles or fewer, both fixed latencies met | 28 cycles; 5 and 5 cycles | met |
+| 4. Hand-off views | abstract, four Liberty models and the pin file rebuilt equal to `handoff/`; models within 0.00 ps; constraints within 0.1 ps | met |
+
 ## What is open
 
 Sign-off passes, in the release run too, and `signoff/pending` holds no row of the sign-off command. Two of the project's own targets are missed on the same database:
 
-- Clock layers: 33 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond pin access, 25 of them taps. Their global-route guides lie on M5 to M7 apart from each pin's own gcell, and the detailed router leaves the guides for runs of up to 6.5 um on M3 and M4. The row stands in `signoff/pending`. Two attempts so far: the layer range and double spacing for these nets at global route, and the scripted tree with gates placed as sinks (102 of 853 nets in the first full pass, 32 of 101 in the scripted-tree run). A third, such as a non-default rule without the doubled spacing on the tap level, has not been tried.
+- Clock layers: 33 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond pin access, 25 of them taps. Their global-route guides lie on M5 to M7 apart from each pin's own gcell, and the detailed router leaves the guides for runs of up to 6.5 um on M3 and M4. The row stands in `signoff/pending`. Three attempts were made. The layer range and double spacing for these nets at global route left 102 of 853 nets in the first full pass. The scripted tree, with drivers at the centres of their loads and the gates placed as sinks, left 32 of 101. A trial that took the double spacing off the 33 failing nets and routed them again on this database left 18, but one of them then ran 12.8 um below M5, so it was not taken into the flow.
 - Clock skew at SS is 40.6 ps against the plan's 40 ps target (27.9 ps against 25 ps at FF). Both have margin against the sign-off limits that the targets were derived from: port registers sit within 16.4 ps of the mean, against 50 ps.
 
 Other limits of what was done:
 
 - The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, and the release run draws the same windows. Three more draws of the DRC alone (`signoff run signoff/pea_tile.toml --only drc --seed N` for N = 1, 2 and 3, at 8ec13aa on the same database) passed too. How many distinct windows the four draws covered was not counted, and no run has covered every window.
-- No release is tagged, since exit criterion 2 (clock layers) is still missed.
 - The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
 - The SRAMs have typical views only, so their timing and power are estimates.
 
