@@ -231,3 +231,12 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 86,779 standard cells
      - clean_rebuild.rst
+   * - d13525a (``v1.0``) one ``make signoff`` from a clean clone, and the release run
+     - every stage, hand-off, sign-off and the project's own scripts in one call
+     - 14.1
+     - 0.0
+     - 8.1 (FF)
+     - 0 congested edges
+     - 0
+     - 86,779 standard cells
+     - make_signoff_v1_0.rst

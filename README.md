@@ -12,7 +12,7 @@ The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). The only ch
 
 ## Targets and results
 
-Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. The figures below come from the clean rebuild (`runs/clean_rebuild.rst`): the flow rebuilt every stage into an empty build folder, up to detailed routing from the files of commit c2ee4d5 and the ECO and fill from those of 5450cc4, which differ only in the ECO script. Sign-off ran on that database at commit 8ec13aa, which adds the hand-off views, twice: `signoff run signoff/pea_tile.toml --record` (the command that `make signoff` runs, figures in `runs/signoff.csv`) and `signoff run signoff/pea_tile.toml --release`. Both end in **SIGNOFF PASS**.
+Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. The figures below come from the clean rebuild (`runs/clean_rebuild.rst`): the flow rebuilt every stage into an empty build folder, up to detailed routing from the files of commit c2ee4d5 and the ECO and fill from those of 5450cc4, which differ only in the ECO script. Sign-off ran on that database at commit 8ec13aa, which adds the hand-off views, twice: `signoff run signoff/pea_tile.toml --record` (the command that `make signoff` runs, figures in `runs/signoff.csv`) and `signoff run signoff/pea_tile.toml --release`. Both end in **SIGNOFF PASS**. One `make signoff` from a clean clone of release 1.0 (d13525a) into an empty build folder then rebuilt everything in a single call and gave the same figures to the last digit, with SIGNOFF PASS in its record and in a release run on its database (`runs/make_signoff_v1_0.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -39,14 +39,15 @@ Figures name the commit whose files produced them and the run. Runs are listed i
 | Hand-off views | rebuilt views equal to the committed ones; models within 1 ps of the tile | `rebuilt` passes (abstract, four Liberty models, pin file); every model within 0.00 ps; standalone constraints within 0.1 ps of the mode files | 8ec13aa, `signoff run`, `make handoff` |
 | Power | reported | 66.7 mW on the workload (42.9 mW in the SRAMs) | 8ec13aa, `signoff run` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, antenna, levels, faults and record not applicable); with `--release` SIGNOFF PASS, 30 passed | 8ec13aa, `signoff run` |
+| Sign-off in one `make signoff` from a clean clone | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (the clone lay where no locked limits are found, so `lock` did not apply); `--release` on its database from a clone beside the locked limits: SIGNOFF PASS, 30 passed, `lock` and `record` included; 186 min 46 s | d13525a (`v1.0`), `make signoff` and `signoff run --release` |
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its flow files are those of the clean rebuild above, and the release run (`signoff run signoff/pea_tile.toml --release` at 8ec13aa) passed on its database. The exit criteria stand as follows, all from that database:
+Release 1.0 is the commit tagged `v1.0`. Its flow files are those of the clean rebuild above, and the release run (`signoff run signoff/pea_tile.toml --release` at 8ec13aa) passed on its database. One `make signoff` from a clean clone of `v1.0` rebuilt the same database in a single call, and `signoff run --release` passed on it too (`runs/make_signoff_v1_0.rst`). The exit criteria stand as follows, the same in both runs:
 
 | Exit criterion | Figure | State |
 |---|---|---|
-| 1. SIGNOFF PASS at both corners under the grade's derate and transition limits, hold met fresh and aged | SIGNOFF PASS in the record and the release run; setup +14.1 ps, hold +8.1 ps, slew 0 pins over | met |
+| 1. SIGNOFF PASS at both corners under the grade's derate and transition limits, hold met fresh and aged, in one `make signoff` from a clean clone | SIGNOFF PASS in the record and the release run, at 8ec13aa and again in one `make signoff` at `v1.0`; setup +14.1 ps, hold +8.1 ps, slew 0 pins over | met |
 | 2. Clock-layer report: every clock net above the leaf level on M5 to M7 beyond pin access | 33 of 101 nets with 0.1 to 6.6 um below M5 | **missed**, pending |
 | 3. Sustained 5x5 tiles in 32 cycles or fewer, both fixed latencies met | 28 cycles; 5 and 5 cycles | met |
 | 4. Hand-off views | abstract, four Liberty models and the pin file rebuilt equal to `handoff/`; models within 0.00 ps; constraints within 0.1 ps | met |
