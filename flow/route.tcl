@@ -5,9 +5,12 @@ source flow/via_keepouts.tcl
 # Detailed routing takes most of the run, so it gets all but one core of the 15-core host.
 set_thread_count 14
 
-read_db build/flow/global_route.odb
+# The clock nets above the leaf level are routed already (flow/clock_route.tcl). Their wires stay,
+# and the guides of the global route come back for every other net.
+read_db build/flow/clock_route_1.odb
+read_guides build/flow/tmp/global_route.guide
 if {![grt::have_routes]} {
-  error "build/flow/global_route.odb holds no global route"
+  error "build/flow/tmp/global_route.guide holds no global route"
 }
 
 set_routing_layers -signal M2-M7 -clock M5-M7

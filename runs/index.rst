@@ -240,3 +240,12 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 86,779 standard cells
      - make_signoff_v1_0.rst
+   * - clock pre-route trial (the route stage's scripts as committed with its record, 8 threads), on the clean rebuild's global route
+     - clock nets above the leaf level in two batches, then the full detailed route (extracted)
+     - 14.3
+     - 0.0
+     - 7.9 (FF)
+     - 0 congested edges
+     - 12,474 first pass, 0 last
+     -
+     - clock_pre_route.rst

@@ -1,6 +1,7 @@
 # Layers of every clock net above the leaf level, from the routed wires
 
 source flow/clock_nets.tcl
+source flow/wires.tcl
 
 set database [expr {[info exists env(DATABASE)] ? $env(DATABASE) : "build/flow/final.odb"}]
 set report_file [expr {[info exists env(REPORT)] ? $env(REPORT) : "build/flow/reports/clock_layers.rpt"}]
@@ -58,40 +59,31 @@ proc wire_layers {net reach} {
     return [list $lengths $stray]
   }
   set boxes [pin_boxes $net]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
   set previous {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
-        $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-      set previous {}
-      continue
-    }
-    if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        dict incr lengths [$layer getName] 0
+  foreach event [wire_events $wire] {
+    switch [lindex $event 0] {
+      path {
+        set previous {}
       }
-      continue
-    }
-    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } else {
-      lassign [$decoder getPoint] x y
-    }
-    set layer [$decoder getLayer]
-    if {[llength $previous] && [lindex $previous 2] eq $layer} {
-      lassign $previous x0 y0
-      set length [expr {abs($x - $x0) + abs($y - $y0)}]
-      dict incr lengths [$layer getName] $length
-      if {$length > 0 && [$layer getRoutingLevel] < $::lowest && ![pin_access $x0 $y0 $x $y $boxes $reach]} {
-        incr stray $length
+      via {
+        set via [lindex $event 1]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          dict incr lengths [$layer getName] 0
+        }
+      }
+      point {
+        lassign $event - layer x y
+        if {[llength $previous] && [lindex $previous 2] eq $layer} {
+          lassign $previous x0 y0
+          set length [expr {abs($x - $x0) + abs($y - $y0)}]
+          dict incr lengths [$layer getName] $length
+          if {$length > 0 && [$layer getRoutingLevel] < $::lowest && ![pin_access $x0 $y0 $x $y $boxes $reach]} {
+            incr stray $length
+          }
+        }
+        set previous [list $x $y $layer]
       }
     }
-    set previous [list $x $y $layer]
   }
   return [list $lengths $stray]
 }

@@ -3,6 +3,8 @@
 set database [expr {[info exists env(DATABASE)] ? $env(DATABASE) : "build/flow/route.odb"}]
 set output [expr {[info exists env(OUTPUT)] ? $env(OUTPUT) : "build/flow/reports/wire_lengths.csv"}]
 
+source flow/wires.tcl
+
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,27 +28,21 @@ foreach net [$block getNets] {
   set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
 
   set lengths {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
   set previous {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-      set previous {}
-      continue
+  foreach event [wire_events $wire] {
+    switch [lindex $event 0] {
+      path {
+        set previous {}
+      }
+      point {
+        lassign $event - layer x y
+        set layer [$layer getName]
+        if {[llength $previous] && [lindex $previous 2] eq $layer} {
+          dict incr lengths $layer [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        }
+        set previous [list $x $y $layer]
+      }
     }
-    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } else {
-      lassign [$decoder getPoint] x y
-    }
-    set layer [[$decoder getLayer] getName]
-    if {[llength $previous] && [lindex $previous 2] eq $layer} {
-      dict incr lengths $layer [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
-    }
-    set previous [list $x $y $layer]
   }
   set parts [lmap {layer length} $lengths {format "%s:%.3f" $layer [expr {double($length) / $dbu}]}]
   puts $file [format "%s,%.3f,%s" [$net getName] $distance [join $parts " "]]

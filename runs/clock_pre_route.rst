@@ -1,0 +1,100 @@
+Clock pre-route: the fourth attempt at the clock layers
+=======================================================
+
+The clock-layer report of release 1.0 fails: 33 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond the 1 um that it allows for pin access. These trials looked for the cause and tested a fix. Each started from the global-routed database of the clean rebuild (``global_route.odb``, flow files of c2ee4d5), which ``make signoff`` at ``v1.0`` rebuilt unchanged. Each ran in a scratch session, and the results were read with ``scripts/clock_layers.tcl`` and, for the stray wires one by one, with a copy of it that prints each wire it counts.
+
+Cause
+-----
+
+With every net but the 101 held as special nets without guides, so that the detailed router saw nothing else to route, the router still left M5 to M7 on 29 of the 101 (0 markers, 10 minutes at 6 threads). Many of the stray wires were the same to the nanometre as in the full route, for example ``clk_tap_48`` on M4 from x = 195.516 to 198.045 um at y = 71.436 um, and ``clk_tap_29`` on M4 from 132.828 to 135.084 um. Congestion from the signal nets is therefore not the cause.
+
+The guides of these nets are on M5 to M7 apart from each pin's own gcell. ``clk_tap_48`` reaches a clock gate's CLK pin at its left end on M4 from a branch 2.5 um away, rather than through the M5 guide that drops onto the pin's gcell. The router has no layer range for a net, and it weighs a run outside its guides about like any other wire, so it takes M3 or M4 wherever that saves it a via stack or shares a branch. Its ``set_routing_layers -clock`` setting only reaches the global router.
+
+The fix: route the clock nets first, with M2 to M4 closed beyond their pins
+-----------------------------------------------------------------------------
+
+The 101 nets are routed alone, before any other net, while obstructions close M2, M3 and M4 everywhere except in a window around each of their own pins. The full detailed route then routes every other net around their finished wires.
+
+.. list-table:: Trials of the pre-route on its own (no other net routed)
+   :header-rows: 1
+
+   * - Windows
+     - Batches
+     - Nets failing the clock-layer report
+     - Stray wire
+   * - none (cause above)
+     - one
+     - 29 of 101
+     - up to 10.6 um
+   * - 0.95 um around each pin
+     - one
+     - 13
+     - up to 2.2 um, wires crossing the joined windows of neighbouring pins
+   * - 0.5 um
+     - one
+     - 8
+     - 0.1 to 1.1 um
+   * - 0.3 um
+     - one
+     - 4
+     - 0.1 to 0.2 um, each in a window of another net's pin
+   * - 0.3 um, earlier wires open by 0.12 um
+     - two, by the parity of the level
+     - 3
+     - 0.1 to 0.2 um
+   * - 0.2 um, earlier wires open by 0.08 um
+     - two
+     - not finished: stopped in its second pass
+     - the second batch began with 523 markers, 289 of them M4 spacing and 96 M4 end-of-line keep-outs between the first batch's wires and the obstructions, so the router would have routed the first batch again
+
+A buffer's input and output pins lie within a window's reach of each other, so with one batch a net ran from its own window into the window of its driver's or load's other pin. Routing the nets in two batches by the parity of their level in the tree separates them, since a buffer's input and output nets are one level apart. The second batch must keep the first batch's wires below M5 open too, or the router sees them inside the obstructions and routes them again: without those openings the second batch began with 637 markers against 96.
+
+The three nets left by the two-batch run of 0.3 um windows:
+
+::
+
+   STRAY clk_centre M4 126348 54492 126444 54492 96
+   STRAY clk_tap_44 M4 218892 44796 219084 44796 192
+   STRAY clk_tap_8 M4 114252 20076 114348 20076 96
+
+``clk_tap_8`` runs beside the stub of ``clk_ctrl`` at the input pin of ``clk_ctrl_tap_3_buffer``, inside the 0.12 um opening left around that earlier wire.
+
+The full route around the pre-routed nets
+-----------------------------------------
+
+The two-batch run of 0.3 um windows was then routed in full (the global route's guides read back for every other net, V1 keep-outs as in the flow, 8 threads):
+
+- Pre-route: 6.6 and 27.0 minutes for the two batches. Their only markers lay against the obstructions (4 and 8), and went with them.
+- Full route: 43.8 minutes, 4 passes, 12,474 markers after the first pass (12,249 in the clean rebuild's route), 0 at the end.
+- Clock-layer report: **3 of 101** nets fail, the same three wires to the nanometre as after the pre-route. The full route left the pre-routed clock wires as they were.
+- Timing on the extracted routed database (``func_aged``, the ECO's own read of it), against the clean rebuild's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed database
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Pins over the slew limit
+   * - Clean rebuild (``v1.0``)
+     - 14.8
+     - 23.0
+     - 9.2
+     - 47
+   * - Clock pre-route
+     - 14.3
+     - 24.5
+     - 7.9
+     - 24
+
+Both go on to the same two-round ECO, which in the clean rebuild took 47 slew misses to 0 and setup to +14.1 ps.
+
+What was not run
+----------------
+
+- The ECO, fill, hand-off and sign-off were not run on the pre-routed database. The ECO routes its changed nets again, and its detailed router could rip up a clock net beside them; no run shows whether it does.
+- After the trials, the wire walk of the pre-route, of the clock-layer report and of the wire-length script moved into one helper (``flow/wires.tcl``). On the same inputs the pre-route's second batch, run with the router left out, gave the same counts of windows and obstructions (534, 1,425 and 16,662), the clock-layer report the same report on the release database, and the wire-length script the same file on its routed database. The router was not run again on the changed script.
+- The flow's pre-route runs at 14 threads, the trials at 6 and 8, so the flow's result will not repeat the trials' exactly.
+- The flow takes the pre-route with 0.3 um windows and two batches from the commit that adds this record (``flow/clock_route.tcl``, called by the route stage before ``flow/route.tcl``). No ``make signoff`` has run with it yet, so release 1.0 and every figure of the README's table still come from the flow without it.
+- The three nets left are 0.1 to 0.2 um over the allowance. Openings sized to each earlier wire's own spacing, or batches that also part neighbouring nets of one level, are the next steps; neither was tried.
