@@ -102,5 +102,5 @@ What failed or was not checked
 
 - The clock-layer report fails as in the clean rebuild: 33 of 101 nets. The fourth attempt at it came after this run (``runs/clock_pre_route.rst``).
 - Clock skew is 40.6 ps at SS and 27.9 ps at FF, against the plan's targets of 40 and 25 ps.
-- Sign-off's DRC reads 68 of the die's 338 windows of 10 um, in the release run as well.
+- Sign-off's DRC reads 68 of the die's 338 windows of 10 um, in the release run as well, and both drew the same windows as the clean rebuild's record run. With the three further draws on the clean rebuild's database (``--seed`` 1 to 3), 178 distinct windows have been checked, located by the centre of each clip's V1 shapes; 160 never were.
 - Only the wall time of the whole run and of the back-end stages was logged; synthesis, floorplan, power grid and placement were not timed one by one.

@@ -62,7 +62,7 @@ Sign-off passes, in the release run too, and `signoff/pending` holds no row of t
 
 Other limits of what was done:
 
-- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, and the release run draws the same windows. Three more draws of the DRC alone (`signoff run signoff/pea_tile.toml --only drc --seed N` for N = 1, 2 and 3, at 8ec13aa on the same database) passed too. How many distinct windows the four draws covered was not counted, and no run has covered every window.
+- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, and the release run draws the same windows. Three more draws of the DRC alone (`signoff run signoff/pea_tile.toml --only drc --seed N` for N = 1, 2 and 3, at 8ec13aa on the same database) passed too. Together the four draws covered 178 distinct windows of the 338 (each drawn window located by the centre of its clip's V1 shapes, read from the clips that the runs left in their build folders), so 160 windows have never been checked, and no run has covered every window. The sign-off command draws 36 windows or a fifth of them by design (its help, section decks), in `--release` as well; no own check of the whole die stands in yet.
 - The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
 - The SRAMs have typical views only, so their timing and power are estimates.
 
