@@ -88,12 +88,45 @@ The two-batch run of 0.3 um windows was then routed in full (the global route's 
      - 7.9
      - 24
 
-Both go on to the same two-round ECO, which in the clean rebuild took 47 slew misses to 0 and setup to +14.1 ps.
+The ECO on the pre-routed database
+----------------------------------
+
+The flow's two ECO rounds (``flow/eco.tcl``, 14 threads, with ``flow/extract.tcl`` between them) then ran on this routed database and its extraction, in a scratch build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Pins over the slew limit
+     - Rerouted nets, markers
+     - Clock-layer report
+   * - Round 1 (136 drivers to SLVT, 38 buffers, 546 hold buffers)
+     - 13.7
+     - 5.9
+     - 2
+     - 883, 0
+     - 3 of 101, the same three wires
+   * - Round 2
+     - 13.7
+     - 5.9
+     - 2
+     - 0, 0
+     - 3 of 101, the same three wires
+   * - Clean rebuild, round 2, for comparison
+     - 14.1
+     - 7.8
+     - 0
+     - 4, 0
+     - 33 of 101
+
+The ECO's routing left the pre-routed clock wires as they were. It did not clear slew, though: ``u_window_feed/_08313_/B`` reads 100.3 ps and ``u_window_feed/_07606_/A2`` 100.2 ps against 100 ps on the flow's extraction. Both pins lie on one net of 11 loads (``u_window_feed/_00752_``), driven by a BUFx12f that is already SLVT. In round 2 it was the one driver over the limit less the margin; it had no faster flavour to take, and ``repair_design`` reported the net repaired without a change. The same pin was the worst data pin of release 1.0 at sign-off, at 96.9 ps. A full run with the pre-route would likely fail sign-off's slew on these two pins, by about 0.3 ps, unless the ECO is mended first.
 
 What was not run
 ----------------
 
-- The ECO, fill, hand-off and sign-off were not run on the pre-routed database. The ECO routes its changed nets again, and its detailed router could rip up a clock net beside them; no run shows whether it does.
+- Fill, hand-off and sign-off were not run on the pre-routed database.
 - After the trials, the wire walk of the pre-route, of the clock-layer report and of the wire-length script moved into one helper (``flow/wires.tcl``). On the same inputs the pre-route's second batch, run with the router left out, gave the same counts of windows and obstructions (534, 1,425 and 16,662), the clock-layer report the same report on the release database, and the wire-length script the same file on its routed database. The router was not run again on the changed script.
 - The flow's pre-route runs at 14 threads, the trials at 6 and 8, so the flow's result will not repeat the trials' exactly.
 - The flow takes the pre-route with 0.3 um windows and two batches from the commit that adds this record (``flow/clock_route.tcl``, called by the route stage before ``flow/route.tcl``). No ``make signoff`` has run with it yet, so release 1.0 and every figure of the README's table still come from the flow without it.

@@ -29,7 +29,7 @@ Figures name the commit whose files produced them and the run. Runs are listed i
 | Port skew at port registers | 50 ps (100 ps on clk_ctrl) | 16.4 ps at SS on clk, 17.2 ps on clk_ctrl (func_aged) | 8ec13aa, `signoff run` |
 | Clock transition at every clock pin, SS and FF | 60 ps | 53.7 ps at SS, 44.1 ps at FF | 5450cc4, `make clock-tree` |
 | Clock skew and insertion delay | 40 ps and 330 ps at SS, 25 ps and 200 ps at FF (tile plan, Clock tree) | **40.6 ps**, 222.8 to 315.5 ps (mean 291.6) at SS; **27.9 ps**, 141.5 to 199.8 ps (mean 183.1) at FF; SRAMs 8.3 ps early to 12.3 ps late; no delay buffers | 5450cc4, `make clock-tree` |
-| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 33 of 101 nets, 0.1 to 6.6 um each; a trial of the clock pre-route that the flow now takes left 3 nets with 0.1 to 0.2 um after detailed routing, not yet run through the ECO and sign-off | 5450cc4, `make clock-layers`; trial on the clean rebuild's global route (`runs/clock_pre_route.rst`) |
+| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | **missed**: 33 of 101 nets, 0.1 to 6.6 um each; a trial of the clock pre-route that the flow now takes left 3 nets with 0.1 to 0.2 um after detailed routing and after both ECO rounds, which however left 2 data pins 0.2 and 0.3 ps over the slew limit; not yet run through sign-off | 5450cc4, `make clock-layers`; trial on the clean rebuild's global route (`runs/clock_pre_route.rst`) |
 | Hold buffers | as few as the skew allows | 3,766 (6,186 in the first full pass), 3,009 of them on scan hops and 547 added by the ECO for the AXI inputs | 5450cc4, `make scan-crossings` |
 | Static IR drop at SS | at most 2.5% per rail | 1.91% (12.1 mV, VSS), 1.87% (11.8 mV, VDD) | 8ec13aa, `signoff run` |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations on the 68 windows of 10 um that sign-off draws out of 338 (the release run draws the same); LVS clean | 8ec13aa, `signoff run` and `--release` |
@@ -57,7 +57,7 @@ Release 1.0 is the commit tagged `v1.0`. Its flow files are those of the clean r
 Sign-off passes, in the release run too, and `signoff/pending` holds no row of the sign-off command. Two of the project's own targets are missed on the same database:
 
 - Clock layers: 33 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond pin access, 25 of them taps. Their global-route guides lie on M5 to M7 apart from each pin's own gcell, and the detailed router leaves the guides for runs of up to 6.5 um on M3 and M4. The row stands in `signoff/pending`. Three attempts were made. The layer range and double spacing for these nets at global route left 102 of 853 nets in the first full pass. The scripted tree, with drivers at the centres of their loads and the gates placed as sinks, left 32 of 101. A trial that took the double spacing off the 33 failing nets and routed them again on this database left 18, but one of them then ran 12.8 um below M5, so it was not taken into the flow.
-- A fourth attempt found the cause: routed with no other net at all, 29 of the 101 still leave M5 to M7, so the detailed router, which has no layer range for a net, takes M3 and M4 to save via stacks rather than for want of room. The route stage now routes these nets first, in two batches, with M2 to M4 closed to them beyond 0.3 um of their pins, and then every other net around them (`flow/clock_route.tcl`). In a trial on the clean rebuild's global route, 3 nets kept 0.1 to 0.2 um below M5 after the full detailed route, with 0 markers and timing close to the old route's (`runs/clock_pre_route.rst`). The ECO, sign-off and the release have not run with it: the next `make signoff` from a clean clone is the run that decides it.
+- A fourth attempt found the cause: routed with no other net at all, 29 of the 101 still leave M5 to M7, so the detailed router, which has no layer range for a net, takes M3 and M4 to save via stacks rather than for want of room. The route stage now routes these nets first, in two batches, with M2 to M4 closed to them beyond 0.3 um of their pins, and then every other net around them (`flow/clock_route.tcl`). In a trial on the clean rebuild's global route, 3 nets kept 0.1 to 0.2 um below M5 after the full detailed route and after the two ECO rounds, with 0 markers. The ECO then left two window-feed pins 0.2 and 0.3 ps over the 100 ps slew limit on the flow's extraction, where release 1.0 had none, and hold at FF was 5.9 ps against 7.8 (`runs/clock_pre_route.rst`). Sign-off and the release have not run with it: the ECO's slew repair needs mending first, and the next `make signoff` from a clean clone is the run that decides it.
 - Clock skew at SS is 40.6 ps against the plan's 40 ps target (27.9 ps against 25 ps at FF). Both have margin against the sign-off limits that the targets were derived from: port registers sit within 16.4 ps of the mean, against 50 ps.
 
 Other limits of what was done:
