@@ -249,3 +249,12 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 12,474 first pass, 0 last
      -
      - clock_pre_route.rst
+   * - clock pre-route trial, continued through the flow's two ECO rounds (5bf77ae's scripts)
+     - ECO (136 drivers to SLVT, 38 buffers, 546 hold buffers), no fill
+     - 13.7
+     - 0.0
+     - 5.9 (FF)
+     -
+     - 0
+     - 2 pins over the slew limit
+     - clock_pre_route.rst
