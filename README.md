@@ -43,7 +43,7 @@ Figures name the commit whose files produced them and the run. Runs are listed i
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its flow files are those of the clean rebuild above (the clock pre-route came after it), and the release run (`signoff run signoff/pea_tile.toml --release` at 8ec13aa) passed on its database. One `make signoff` from a clean clone of `v1.0` rebuilt the same database in a single call, and `signoff run --release` passed on it too (`runs/make_signoff_v1_0.rst`). The exit criteria stand as follows, the same in both runs:
+Release 1.0 is the commit tagged `v1.0`. Its flow files are those of the clean rebuild above (the clock pre-route came after it), and the release run (`signoff run signoff/pea_tile.toml --release` at 8ec13aa) passed on its database. One `make signoff` from a clean clone of `v1.0` rebuilt the same database in a single call, and `signoff run --release` passed on it too (`runs/make_signoff_v1_0.rst`). Later commits route the clock nets above the leaf level first (`flow/clock_route.tcl`), so `make signoff` at the head of the history builds a different database, which no sign-off has judged yet; to rebuild release 1.0's database, check out `v1.0`. The exit criteria of release 1.0 stand as follows, the same in both runs:
 
 | Exit criterion | Figure | State |
 |---|---|---|
