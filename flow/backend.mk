@@ -35,19 +35,20 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.sum
 
 global_route: $(FLOW)/global_route.odb
 
-# The clock nets above the leaf level first, in two batches, then every other net around them
+# The clock nets above the leaf level first, in two batches and a third for the nets that strayed
+# below the clock layers, then every other net around them
 $(FLOW)/route.sum: $(FLOW)/global_route.odb flow/clock_route.tcl flow/route.tcl flow/wires.tcl flow/via_keepouts.tcl flow/clock_nets.tcl \
   constraints/grade.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	@mkdir -p $(FLOW)/tmp
-	for parity in 0 1; do \
-	  input=$$([ $$parity = 0 ] && echo $(FLOW)/global_route.odb || echo $(FLOW)/clock_route_0.odb); \
-	  PARITY=$$parity INPUT=$$input OUTPUT=$(FLOW)/clock_route_$$parity.odb GUIDES=$(FLOW)/tmp/global_route.guide \
-	    /usr/bin/time -f "clock_route_$$parity.odb %e s" -a -o $(LOGS)/backend_times.log $(OPENROAD) flow/clock_route.tcl > $(LOGS)/clock_route_$$parity.log 2>&1 || \
-	    { tail -20 $(LOGS)/clock_route_$$parity.log; exit 1; }; \
-	  grep -h "^clock pre-route" $(LOGS)/clock_route_$$parity.log; \
+	for batch in 0 1 2; do \
+	  input=$$([ $$batch = 0 ] && echo $(FLOW)/global_route.odb || echo $(FLOW)/clock_route_$$((batch - 1)).odb); \
+	  BATCH=$$batch INPUT=$$input OUTPUT=$(FLOW)/clock_route_$$batch.odb GUIDES=$(FLOW)/tmp/global_route.guide \
+	    /usr/bin/time -f "clock_route_$$batch.odb %e s" -a -o $(LOGS)/backend_times.log $(OPENROAD) flow/clock_route.tcl > $(LOGS)/clock_route_$$batch.log 2>&1 || \
+	    { tail -20 $(LOGS)/clock_route_$$batch.log; exit 1; }; \
+	  grep -h "^clock pre-route" $(LOGS)/clock_route_$$batch.log; \
 	done
 	$(STAGE_TIME) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	grep -h "^detailed route" $(LOGS)/route.log

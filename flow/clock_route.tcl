@@ -17,9 +17,16 @@
 # stay open in the second, with 0.12 um around them for their spacing; at 0.08 um the router saw
 # them against the obstructions and began to route them again.
 #
-# PARITY: 0 or 1, the batch. INPUT and OUTPUT: databases. GUIDES: the global route's guides, written
-# by the first batch and read again by the second and by the full detailed route, since a held net
-# gives up its guides.
+#
+# A net that crosses the window of a neighbouring pin of its own batch can still drop into it; in a
+# trial 3 of the 101 nets did, by 0.1 to 0.2 um. A third batch therefore routes again, alone, each
+# net that the first two left with wire below the clock layers beyond pin access, as the clock-layer
+# report counts it (scripts/clock_layers.tcl), with only its own pins' windows open.
+#
+# BATCH: 0 or 1, the nets of that level parity, or 2, the nets that the first two left with stray
+# wire. INPUT and OUTPUT: databases. GUIDES: the global route's guides, written by the first batch
+# and read again by the later ones and by the full detailed route, since a held net gives up its
+# guides.
 
 source flow/kit.tcl
 source flow/via_keepouts.tcl
@@ -28,13 +35,13 @@ source flow/wires.tcl
 source constraints/grade.tcl
 set_thread_count 14
 
-set parity $env(PARITY)
+set batch_number $env(BATCH)
 set guides $env(GUIDES)
-if {$parity ni {0 1}} {
-  error "PARITY must be 0 or 1, not $parity"
+if {$batch_number ni {0 1 2}} {
+  error "BATCH must be 0, 1 or 2, not $batch_number"
 }
 read_db $env(INPUT)
-if {$parity == 0} {
+if {$batch_number == 0} {
   if {![grt::have_routes]} {
     error "$env(INPUT) holds no global route"
   }
@@ -46,6 +53,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set window_reach_um 0.3
+# The clock-layer report's allowance for pin access
+set pin_reach_um 1.0
+lassign [split $grade(clock_layers) -] lowest_clock_layer
+set lowest_level [[$tech findLayer $lowest_clock_layer] getRoutingLevel]
 
 # Nets of this batch, and every clock net above the leaf level
 set batch {}
@@ -54,12 +65,26 @@ dict for {name info} [clock_tree_nets] {
   lassign $info level leaf gated
   if {$leaf} continue
   lappend upper $name
-  if {$level % 2 == $parity} {
+  if {$batch_number < 2 && $level % 2 == $batch_number} {
     lappend batch $name
   }
 }
-if {![llength $batch]} {
-  error "clock pre-route: no clock net above the leaf level at parity $parity"
+set pin_reach [expr {round($pin_reach_um * $dbu)}]
+if {$batch_number == 2} {
+  foreach name $upper {
+    set net [$block findNet $name]
+    if {[lindex [wire_layers $net $pin_reach $lowest_level] 1] > 0} {
+      lappend batch $name
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {![llength $batch]} {
+    puts "clock pre-route, batch 2: no net with wire below $lowest_clock_layer beyond pin access"
+    write_db $env(OUTPUT)
+    exit
+  }
+} elseif {![llength $batch]} {
+  error "clock pre-route: no clock net above the leaf level in batch $batch_number"
 }
 
 # Every other net is held as a special net without guides, so the router leaves it alone. The first
@@ -96,10 +121,8 @@ foreach name $batch {
   }
 }
 
-# The first batch's wires below the clock layers, with room for their spacing, stay open as well,
+# The earlier batches' wires below the clock layers, with room for their spacing, stay open as well,
 # or the router would see them inside the obstructions and route them again.
-lassign [split $grade(clock_layers) -] lowest_clock_layer
-set lowest_level [[$tech findLayer $lowest_clock_layer] getRoutingLevel]
 set margin [expr {round(0.12 * $dbu)}]
 proc wire_windows {net lowest_level margin} {
   set windows {}
@@ -186,7 +209,7 @@ foreach layer [$tech getLayers] {
     }
   }
 }
-puts "clock pre-route, parity $parity: [llength $batch] nets, [llength $held] nets held,\
+puts "clock pre-route, batch $batch_number: [llength $batch] nets, [llength $held] nets held,\
  [expr {[llength $windows] - $wire_windows}] pin windows, $wire_windows windows on earlier wires,\
  [llength $obstructions] obstructions"
 
@@ -194,7 +217,11 @@ puts "clock pre-route, parity $parity: [llength $batch] nets, [llength $held] ne
 # detailed route checks and repairs the rest.
 set_routing_layers -signal M2-M7 -clock $grade(clock_layers)
 set keepouts [add_via_keepouts]
-detailed_route -output_drc build/flow/reports/clock_route_${parity}_drc.rpt -droute_end_iter 10 -verbose 1
+# The third batch holds every clock wire of the first two, and in its trial their vias on M4 stood
+# against the obstructions in some 630 markers that no iteration could clear. Its few nets route in
+# the first pass, so it ends after one more.
+set iterations [expr {$batch_number == 2 ? 1 : 10}]
+detailed_route -output_drc build/flow/reports/clock_route_${batch_number}_drc.rpt -droute_end_iter $iterations -verbose 1
 remove_via_keepouts $keepouts
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -211,5 +238,13 @@ foreach name $batch {
 if {[llength $unrouted]} {
   error "clock pre-route: [llength $unrouted] nets without wires, such as [lindex $unrouted 0]"
 }
-puts "clock pre-route, parity $parity: [llength $batch] nets routed"
+set strays {}
+foreach name $upper {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL" && [lindex [wire_layers $net $pin_reach $lowest_level] 1] > 0} {
+    lappend strays $name
+  }
+}
+puts "clock pre-route, batch $batch_number: [llength $batch] nets routed; [llength $strays] routed clock nets\
+ with wire below $lowest_clock_layer beyond pin access[expr {[llength $strays] ? ": [join $strays {, }]" : ""}]"
 write_db $env(OUTPUT)

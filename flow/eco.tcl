@@ -71,15 +71,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # that was resized instead came back from its new route at about twice its old length, and missed
 # again.
 set slew_margin [expr {$round == 1 ? 20 : 10}]
-set_max_transition [expr {$grade(data_transition) * (100 - $slew_margin) / 100.0}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set_max_transition $grade(data_transition) [current_design]
+
+# Pins over the slew limit less the repair's margin
+proc slow_pins {margin} {
+  global grade
+  set_max_transition [expr {$grade(data_transition) * (100 - $margin) / 100.0}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $grade(data_transition) [current_design]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set drivers {}
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $slew_report] {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {![llength $pin]} continue
+foreach pin [slow_pins $slew_margin] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
     dict set drivers [get_full_name $cell] $cell
@@ -97,6 +109,42 @@ puts "round $round: [dict size $drivers] drivers over their slew limit, $swapped
 
 set_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 repair_design -slew_margin $slew_margin -cap_margin 10
+
+# Slew by load splitting
+# repair_design builds its buffer trees on estimated wires, so a net whose routed wire is much
+# longer than its estimate can keep its miss: in the pre-route trial it found a window-feed net 10
+# ps over the repair's target, already driven by an SLVT BUFx12f, and left it unchanged. Each load
+# that the extraction still shows over the target moves to a new buffer at the centre of the
+# moved loads, so the old net loses its far branches; the routing below reroutes both nets.
+set clock_nets [clock_tree_nets]
+set slow_loads {}
+foreach pin [slow_pins $slew_margin] {
+  if {[get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $clock_nets [get_full_name $net]]} continue
+  dict lappend slow_loads [get_full_name $net] $pin
+}
+set split_loads 0
+set split_nets {}
+dict for {name pins} $slow_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  # Without its own names the command crashed in this build.
+  set split_name eco${round}_slew_split_[dict size $split_nets]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0] -net [get_nets $name] -load_pins $pins \
+    -location $location -buffer_name $split_name -net_name $split_name
+  dict set split_nets $name $split_name
+  incr split_loads [llength $pins]
+}
+puts "round $round: $split_loads loads of [dict size $slow_loads] nets over the slew target moved to new buffers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells {BUFx2_* BUFx3_*}]
 

@@ -7,7 +7,7 @@ set_thread_count 14
 
 # The clock nets above the leaf level are routed already (flow/clock_route.tcl). Their wires stay,
 # and the guides of the global route come back for every other net.
-read_db build/flow/clock_route_1.odb
+read_db build/flow/clock_route_2.odb
 read_guides build/flow/tmp/global_route.guide
 if {![grt::have_routes]} {
   error "build/flow/tmp/global_route.guide holds no global route"

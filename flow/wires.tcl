@@ -26,3 +26,73 @@ proc wire_events {wire} {
   }
   return $events
 }
+
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc pin_access {x0 y0 x1 y1 boxes reach} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set near 1
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+      if {$x < $left - $reach || $x > $right + $reach || $y < $bottom - $reach || $y > $top + $reach} {
+        set near 0
+      }
+    }
+    if {$near} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Wire length by layer, and the length below the routing level LOWEST that is not pin access: a
+# segment is pin access when both its ends lie within REACH of the same pin of the net.
+proc wire_layers {net reach lowest} {
+  set lengths {}
+  set stray 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list $lengths $stray]
+  }
+  set boxes [pin_boxes $net]
+  set previous {}
+  foreach event [wire_events $wire] {
+    switch [lindex $event 0] {
+      path {
+        set previous {}
+      }
+      via {
+        set via [lindex $event 1]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          dict incr lengths [$layer getName] 0
+        }
+      }
+      point {
+        lassign $event - layer x y
+        if {[llength $previous] && [lindex $previous 2] eq $layer} {
+          lassign $previous x0 y0
+          set length [expr {abs($x - $x0) + abs($y - $y0)}]
+          dict incr lengths [$layer getName] $length
+          if {$length > 0 && [$layer getRoutingLevel] < $lowest && ![pin_access $x0 $y0 $x $y $boxes $reach]} {
+            incr stray $length
+          }
+        }
+        set previous [list $x $y $layer]
+      }
+    }
+  }
+  return [list $lengths $stray]
+}
