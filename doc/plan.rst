@@ -399,9 +399,9 @@ Routing and ECO
 
 The ICGx8DC clock gates carry M2 and V1 inside their CLK and GCLK pins. The router lands its own V1 on the pins' M1 beside those cuts, and since both are on the same net it applies no cut spacing there. The DRC deck does, and its V1.S.2 asks 23 nm corner to corner between two V1 with M2 end caps, which one such pair broke in the scripted-tree run. Detailed routing therefore runs with small V1 obstructions, 23 nm square, at the four corners of every V1 inside a clock gate's pins. They are removed before the database is written, so they never reach the DEF or the GDS.
 
-The detailed router has no layer range for a net, and it leaves a net's guides wherever a run on M2 to M4 saves it a via stack or lets two branches share a wire. Routed with no other net at all, 29 of the 101 clock nets above the leaf level still ran below M5. The route stage therefore routes these nets first, before any other net, while obstructions close M2 to M4 everywhere but in windows 0.3 um around their own pins, well inside the report's 1 um allowance for pin access. They go in two batches by the parity of their level in the tree, since a buffer's input and output pins lie within a window's reach of each other and their nets are one level apart, and the second batch keeps the first batch's lower wires open. The obstructions are then removed, and the full detailed route routes every other net around the finished clock wires. In a trial on the clean rebuild's global route this left 3 of the 101 nets with 0.1 to 0.2 um below M5, each beside a neighbouring pin's window, and the full route kept the clock wires as they were.
+The detailed router has no layer range for a net, and it leaves a net's guides wherever a run on M2 to M4 saves it a via stack or lets two branches share a wire. Routed with no other net at all, 29 of the 101 clock nets above the leaf level still ran below M5. The route stage therefore routes these nets first, before any other net, while obstructions close M2 to M4 everywhere but in windows 0.3 um around their own pins, well inside the report's 1 um allowance for pin access. They go in two batches by the parity of their level in the tree, since a buffer's input and output pins lie within a window's reach of each other and their nets are one level apart, and the second batch keeps the first batch's lower wires open. In a trial on the clean rebuild's global route, the two batches left 3 of the 101 nets with 0.1 to 0.2 um below M5, each through an open window of a neighbouring net of its own batch. A third batch therefore routes again, alone, each net that the first two left with wire below M5 beyond pin access, with only its own pins' windows open; in the trial it cleared all three. The obstructions are then removed, and the full detailed route routes every other net around the finished clock wires, which it kept as they were in the two-batch trial.
 
-The timing ECO works on the extracted routed database in two rounds, the second on the extraction of the first's result. Each round fixes slew, then setup and hold. A driver whose net misses its slew limit less the round's margin (20% in the first round, 10% in the second) is first swapped for the SLVT flavour of the same cell. The flavours share their layout, so the net keeps its wires. Only then does ``repair_design`` resize or buffer what is left. In legalization only the new and resized cells move, and only their nets are routed again. The window feed is the most congested part of the tile, and there an incremental route ran a changed net at about twice its old length, so a resized driver could miss again on its new wire. In the scripted-tree run, where the legalization moved neighbours too, the ECO rerouted 2,468 nets and left 179 slew misses.
+The timing ECO works on the extracted routed database in two rounds, the second on the extraction of the first's result. Each round fixes slew, then setup and hold. A driver whose net misses its slew limit less the round's margin (20% in the first round, 10% in the second) is first swapped for the SLVT flavour of the same cell. The flavours share their layout, so the net keeps its wires. Only then does ``repair_design`` resize or buffer what is left. It builds its buffer trees on estimated wires, so a net whose routed wire runs far longer than the estimate can keep its miss; each load that the extraction still shows over the round's target therefore moves to a new buffer at the centre of those loads. In legalization only the new and resized cells move, and only their nets are routed again. The window feed is the most congested part of the tile, and there an incremental route ran a changed net at about twice its old length, so a resized driver could miss again on its new wire. In the scripted-tree run, where the legalization moved neighbours too, the ECO rerouted 2,468 nets and left 179 slew misses.
 
 Scan
 ----

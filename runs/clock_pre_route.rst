@@ -123,11 +123,38 @@ The flow's two ECO rounds (``flow/eco.tcl``, 14 threads, with ``flow/extract.tcl
 
 The ECO's routing left the pre-routed clock wires as they were. It did not clear slew, though: ``u_window_feed/_08313_/B`` reads 100.3 ps and ``u_window_feed/_07606_/A2`` 100.2 ps against 100 ps on the flow's extraction. Both pins lie on one net of 11 loads (``u_window_feed/_00752_``), driven by a BUFx12f that is already SLVT. In round 2 it was the one driver over the limit less the margin; it had no faster flavour to take, and ``repair_design`` reported the net repaired without a change. The same pin was the worst data pin of release 1.0 at sign-off, at 96.9 ps. A full run with the pre-route would likely fail sign-off's slew on these two pins, by about 0.3 ps, unless the ECO is mended first.
 
+A third batch for the nets left
+-------------------------------
+
+The three nets left each crossed an open window of a neighbouring net of their own batch. The route stage now ends the pre-route with a third batch (``flow/clock_route.tcl``, ``BATCH=2``): every clock net above the leaf level that the first two batches left with wire below M5 beyond pin access, counted as the clock-layer report counts it, loses its wire and is routed again alone. Only its own pins' windows are open, with the earlier wires' 0.12 um openings.
+
+The trial ran the committed script on the two-batch result above, at 14 threads:
+
+- 3 nets (``clk_centre``, ``clk_tap_44``, ``clk_tap_8``), 19 pin windows, 7,810 openings on the earlier wires, 19,389 obstructions.
+- A first attempt with the batches' 10 passes was stopped in its second pass, about 17 minutes in: its first pass ended with 639 markers, and they did not fall.
+- Run again with 2 passes (``-droute_end_iter 1``, which the flow now takes for this batch): 16.8 minutes, 639 markers after the first pass and 628 at the end. Every one is M4 spacing between an earlier wire and the obstructions, on 92 of the earlier nets, and none lies between two nets. They go with the obstructions, as the first two batches' did.
+- Clock-layer report on the result: **PASS**, all 101 nets on M5 to M7 beyond pin access.
+
+The full detailed route was not run around this result. In the two-batch trial the full route kept every pre-routed clock wire to the nanometre, and the one-go run below is the first full route around the third batch.
+
+Slew by load splitting in the ECO
+---------------------------------
+
+``repair_design`` builds its buffer trees on estimated wires, so it left ``u_window_feed/_00752_`` as it was. After ``repair_design``, each ECO round now reads the extraction again and moves every load that is still over the round's slew target (80 ps in round 1, 90 in round 2) to a new SLVT BUFx12f at the centre of the moved loads, with the net's other loads left on the old driver (``flow/eco.tcl``). The routing that follows reroutes both nets, as it does for ``repair_design``'s buffers.
+
+Trials of that part alone, on the pre-route trial's databases, stopped before legalization:
+
+- Round 1 on the routed database: 15 loads of 6 window-feed nets moved, among them the five loads of ``u_window_feed/_00752_`` over 80 ps, which include the two pins that ended over the limit.
+- Round 2 on the trial's first-round result: the five loads of the same net over 90 ps (91.7 to 100.3 ps) moved to one new buffer, the one net of that round.
+- ``insert_buffer`` crashed (signal 11, in its naming of the new instance) until it was given a buffer and net name of its own.
+
+The whole ECO with the split was not run on the trial; the one-go run is its first.
+
 What was not run
 ----------------
 
 - Fill, hand-off and sign-off were not run on the pre-routed database.
 - After the trials, the wire walk of the pre-route, of the clock-layer report and of the wire-length script moved into one helper (``flow/wires.tcl``). On the same inputs the pre-route's second batch, run with the router left out, gave the same counts of windows and obstructions (534, 1,425 and 16,662), the clock-layer report the same report on the release database, and the wire-length script the same file on its routed database. The router was not run again on the changed script.
 - The flow's pre-route runs at 14 threads, the trials at 6 and 8, so the flow's result will not repeat the trials' exactly.
-- The flow takes the pre-route with 0.3 um windows and two batches from the commit that adds this record (``flow/clock_route.tcl``, called by the route stage before ``flow/route.tcl``). No ``make signoff`` has run with it yet, so release 1.0 and every figure of the README's table still come from the flow without it.
-- The three nets left are 0.1 to 0.2 um over the allowance. Openings sized to each earlier wire's own spacing, or batches that also part neighbouring nets of one level, are the next steps; neither was tried.
+- The flow took the pre-route with 0.3 um windows and two batches from the commit that added the first part of this record, and the third batch and the ECO's load splitting from 66660a0.
+- Openings sized to each earlier wire's own spacing, which might spare the third batch its markers against the obstructions, were not tried.
