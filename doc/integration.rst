@@ -173,7 +173,7 @@ SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. L
 Figures
 -------
 
-The figures below come from the runs named beside them. The layout figures come from the clean rebuild of the tile (flow files of c2ee4d5, with the ECO and fill of 5450cc4) and its sign-off runs at 8ec13aa, which passed in the record and the release run.
+The figures below come from the runs named beside them. The layout figures come from one ``make signoff`` from a clean clone at 66660a0, which rebuilt every stage into an empty build folder, and the release run on its database at c4ed5ea.
 
 .. list-table:: Figures of record
    :header-rows: 1
@@ -206,33 +206,33 @@ The figures below come from the runs named beside them. The layout figures come 
      - fixed
    * - F5
      - Insertion delay at SS (``func_aged``, extracted)
-     - 222.8 to 315.5 ps, mean 291.6 ps
-     - ``make clock-tree``, flow files of 5450cc4
+     - 223.0 to 314.4 ps, mean 292.0 ps
+     - ``make clock-tree`` in one ``make signoff`` at 66660a0
      - final
    * - F6
      - Insertion delay at FF
-     - 141.5 to 199.8 ps, mean 183.1 ps
-     - ``make clock-tree`` (fast), flow files of 5450cc4
+     - 141.2 to 200.0 ps, mean 183.4 ps
+     - ``make clock-tree`` (fast) in one ``make signoff`` at 66660a0
      - final
    * - F7
      - Clock skew at SS
-     - 40.6 ps (27.9 ps at FF)
-     - ``make clock-tree``, flow files of 5450cc4
+     - 39.7 ps (28.6 ps at FF)
+     - ``make clock-tree`` in one ``make signoff`` at 66660a0
      - final
    * - F8
      - Port registers from the mean arrival at SS
-     - within 16.4 ps (0 of 360 beyond 50 ps)
-     - ``signoff run``, 8ec13aa
+     - within 15.5 ps (0 of 360 beyond 50 ps)
+     - ``signoff run`` in one ``make signoff`` at 66660a0
      - final
    * - F9
      - Worst setup and hold slack
-     - +14.1 ps (``func_aged``, SS), +8.1 ps (``func_aged``, FF)
-     - ``signoff run``, 8ec13aa
+     - +13.6 ps (``func_aged``, SS), +6.0 ps (``func_aged``, FF)
+     - ``signoff run`` in one ``make signoff`` at 66660a0
      - final
    * - F10
      - Static drop at SS, worst rail
      - 1.91% (12.1 mV, VSS)
-     - ``signoff run``, 8ec13aa
+     - ``signoff run`` in one ``make signoff`` at 66660a0
      - final
    * - F11
      - Left to the SoC grid and package
@@ -242,25 +242,23 @@ The figures below come from the runs named beside them. The layout figures come 
    * - F12
      - Power on the workload
      - 66.7 mW, 42.9 mW of it in the SRAMs
-     - ``signoff run``, 8ec13aa
+     - ``signoff run`` in one ``make signoff`` at 66660a0
      - final
    * - F13
      - SLVT share
      - 23.2%
-     - ``make vt-share``, flow files of 5450cc4
+     - ``make vt-share`` in one ``make signoff`` at 66660a0
      - final
    * - F14
      - Scan chains
      - 6,749 flops in 16 chains of 421 or 422
-     - ``make scan-check``, flow files of 5450cc4
+     - ``make scan-check`` in one ``make signoff`` at 66660a0
      - final
 
 Open items
 ----------
 
-Sign-off passes. One of the project's own targets is missed, and its row stands in ``signoff/pending``:
-
-- 33 clock nets above the leaf level carry 0.1 to 6.6 um of wire below M5 beyond pin access. This does not change the tile's boundary timing or its views.
+The release run passes on the database of these figures (README, section Release 1.1), and ``signoff/pending`` is empty. Clock skew at FF is 28.6 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.
 
 The hand-off itself has these gaps:
 

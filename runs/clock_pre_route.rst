@@ -135,7 +135,7 @@ The trial ran the committed script on the two-batch result above, at 14 threads:
 - Run again with 2 passes (``-droute_end_iter 1``, which the flow now takes for this batch): 16.8 minutes, 639 markers after the first pass and 628 at the end. Every one is M4 spacing between an earlier wire and the obstructions, on 92 of the earlier nets, and none lies between two nets. They go with the obstructions, as the first two batches' did.
 - Clock-layer report on the result: **PASS**, all 101 nets on M5 to M7 beyond pin access.
 
-The full detailed route was not run around this result. In the two-batch trial the full route kept every pre-routed clock wire to the nanometre, and the one-go run below is the first full route around the third batch.
+The full detailed route was not run around this result. In the two-batch trial the full route kept every pre-routed clock wire to the nanometre. The first full route around the third batch was the one ``make signoff`` at 66660a0 (``runs/make_signoff_66660a0.rst``): its three batches left the same three nets after the second batch and none after the third, and the clock-layer report passed on its routed and final databases.
 
 Slew by load splitting in the ECO
 ---------------------------------
@@ -148,7 +148,7 @@ Trials of that part alone, on the pre-route trial's databases, stopped before le
 - Round 2 on the trial's first-round result: the five loads of the same net over 90 ps (91.7 to 100.3 ps) moved to one new buffer, the one net of that round.
 - ``insert_buffer`` crashed (signal 11, in its naming of the new instance) until it was given a buffer and net name of its own.
 
-The whole ECO with the split was not run on the trial; the one-go run is its first.
+The whole ECO with the split was not run on the trial. Its first run was the one ``make signoff`` at 66660a0: round 1 moved 15 loads of 6 nets, and both rounds ended with 0 pins over the slew limit on the flow's extraction; sign-off's worst data pin was 87.3 ps.
 
 What was not run
 ----------------

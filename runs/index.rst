@@ -258,3 +258,21 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 2 pins over the slew limit
      - clock_pre_route.rst
+   * - clock pre-route, third batch alone (66660a0's script, 14 threads), on the two-batch trial's result
+     - the three nets left, routed again with only their own windows open
+     -
+     -
+     -
+     -
+     - 628 markers against the obstructions only
+     - clock layers: 0 of 101 fail
+     - clock_pre_route.rst
+   * - 66660a0 one ``make signoff`` from a clean clone
+     - every stage (clock pre-route in three batches, ECO load splitting), hand-off, sign-off and the project's own scripts in one call
+     - 13.6
+     - 0.0
+     - 6.0 (FF)
+     - 0 congested edges
+     - 0
+     - 86,777 standard cells
+     - make_signoff_66660a0.rst
