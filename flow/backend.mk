@@ -3,7 +3,7 @@
 
 STAGE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/backend_times.log
 
-.PHONY: cts cts_repair global_route route eco finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings backend-negative backend-images
+.PHONY: cts cts_repair global_route route eco finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings backend-negative backend-images drc-full drc-full-negative
 
 # Clock tree
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
@@ -113,6 +113,19 @@ scan-crossings: $(FLOW)/final.odb
 # Each check must refuse a bad input
 backend-negative: $(FLOW)/final.odb
 	bash tests/backend/negative.sh
+
+# Whole-die DRC: the flow's deck on every 10 um window, against the rules that the sign-off
+# record run (make signoff) counted as a stock block's; about 40 minutes at 14 jobs
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+drc-full: $(FLOW)/final.gds
+	@mkdir -p $(LOGS)
+	$(KLAYOUT_PYTHON) scripts/drc_full.py --gds $(FLOW)/final.gds --out build/drc_full \
+	  --stock build/signoff/pea_tile --accept flow/drc_full.accept --jobs 14 > $(LOGS)/drc_full.log 2>&1 || { tail -30 $(LOGS)/drc_full.log; exit 1; }
+	sed -n '/^markers:/,$$p' $(LOGS)/drc_full.log
+
+drc-full-negative: $(FLOW)/final.gds
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) bash tests/backend/drc_full_negative.sh
 
 # Pictures, drawn by the GUI on a virtual display
 backend-images: $(FLOW)/global_route.odb $(FLOW)/final.odb

@@ -8,21 +8,7 @@ work=build/flow/negative
 mkdir -p "$work"
 failures=0
 
-expect_refusal() {
-  local label=$1 pattern=$2
-  shift 2
-  local log=$work/$label.log
-  if env "$@" > "$log" 2>&1; then
-    echo "negative $label: the check accepted a bad input"
-    failures=$((failures + 1))
-  elif ! grep -q -- "$pattern" "$log"; then
-    echo "negative $label: refused for another reason:"
-    tail -3 "$log"
-    failures=$((failures + 1))
-  else
-    echo "negative $label: refused ($(grep -m1 -- "$pattern" "$log"))"
-  fi
-}
+source tests/backend/expect_refusal.sh
 
 openroad="openroad -no_init -threads 8 -exit"
 
