@@ -276,3 +276,30 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 86,777 standard cells
      - make_signoff_66660a0.rst
+   * - 8357209 (``v1.1``) two ``make signoff`` calls from a clean clone, and ``signoff run --release`` on the second one's database
+     - every stage, hand-off, sign-off and the project's own scripts in one call, twice with the same lines; the first built the same database as 66660a0's run
+     - 13.6
+     - 0.0
+     - 6.0 (FF)
+     - 0 congested edges
+     - 0
+     - 86,777 standard cells
+     - make_signoff_v1_1.rst
+   * - whole-die DRC (``make drc-full``) on 66660a0's database
+     - the flow's KLayout deck on all 338 windows of 10 um
+     -
+     -
+     -
+     -
+     - no rule beyond a stock block's; ACTIVE.LUP.1 not run
+     -
+     - drc_full.rst
+   * - clock skew trials on the ``place.odb`` of the second ``make signoff`` at ``v1.1``
+     - clock tree, baseline and three changes to the scripted tree; skew at FF 32.4 ps, at best 29.1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_skew_trials.rst
