@@ -173,7 +173,7 @@ SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. L
 Figures
 -------
 
-The figures below come from the runs named beside them. The layout figures come from one ``make signoff`` from a clean clone at 66660a0, which rebuilt every stage into an empty build folder, and the release run on its database at c4ed5ea. One ``make signoff`` from a clean clone of release 1.1 (``v1.1``) rebuilt the same database, with the same figures, and passed sign-off in that one call. A second call repeated it line for line, and the release run on the second call's database passed as well.
+The figures below come from the runs named beside them. The layout figures come from one ``make signoff`` from a clean clone at 66660a0, which rebuilt every stage into an empty build folder, and the release run on its database at c4ed5ea. One ``make signoff`` from a clean clone of release 1.1 (8357209) rebuilt the same database, with the same figures, and passed sign-off in that one call. A second call repeated it line for line, and the release run on the second call's database passed as well.
 
 .. list-table:: Figures of record
    :header-rows: 1

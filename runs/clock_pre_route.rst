@@ -1,7 +1,7 @@
 Clock pre-route: the fourth attempt at the clock layers
 =======================================================
 
-The clock-layer report of release 1.0 fails: 33 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond the 1 um that it allows for pin access. These trials looked for the cause and tested a fix. Each started from the global-routed database of the clean rebuild (``global_route.odb``, flow files of c2ee4d5), which ``make signoff`` at ``v1.0`` rebuilt unchanged. Each ran in a scratch session, and the results were read with ``scripts/clock_layers.tcl`` and, for the stray wires one by one, with a copy of it that prints each wire it counts.
+The clock-layer report of release 1.0 fails: 33 of the 101 clock nets above the leaf level carry 0.1 to 6.6 um of wire on M2 to M4 beyond the 1 um that it allows for pin access. These trials looked for the cause and tested a fix. Each started from the global-routed database of the clean rebuild (``global_route.odb``, flow files of c2ee4d5), which ``make signoff`` at release 1.0 (d13525a) rebuilt unchanged. Each ran in a scratch session, and the results were read with ``scripts/clock_layers.tcl`` and, for the stray wires one by one, with a copy of it that prints each wire it counts.
 
 Cause
 -----
@@ -77,7 +77,7 @@ The two-batch run of 0.3 um windows was then routed in full (the global route's 
      - Hold at SS (ps)
      - Hold at FF (ps)
      - Pins over the slew limit
-   * - Clean rebuild (``v1.0``)
+   * - Clean rebuild (release 1.0 (d13525a))
      - 14.8
      - 23.0
      - 9.2

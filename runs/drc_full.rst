@@ -17,7 +17,7 @@ What it does
 The run
 -------
 
-``scripts/drc_full.py --gds build/flow/final.gds --out build/drc_full --stock build/signoff/pea_tile --accept flow/drc_full.accept --jobs 14``, the command of ``make drc-full``, on the database of the one ``make signoff`` at 66660a0. That database's layout is the one that ``make signoff`` at ``v1.1`` rebuilt (``runs/make_signoff_v1_1.rst``; KLayout's layout comparison finds the two GDS files identical). The stock rules came from the record run at 66660a0, whose markers file is the same bytes as that of the run at ``v1.1``. The run took 38 min 21 s beside the ``v1.1`` run's ECO and sign-off, at the lowest priority. The same command with ``--jobs 7`` then ran on the final GDS and the record run of the second ``make signoff`` at ``v1.1`` (60 min 27 s, beside that run's own scripts and its release run) and printed the same lines, with the same counts for every rule.
+``scripts/drc_full.py --gds build/flow/final.gds --out build/drc_full --stock build/signoff/pea_tile --accept flow/drc_full.accept --jobs 14``, the command of ``make drc-full``, on the database of the one ``make signoff`` at 66660a0. That database's layout is the one that ``make signoff`` at release 1.1 (8357209) rebuilt (``runs/make_signoff_v1_1.rst``; KLayout's layout comparison finds the two GDS files identical). The stock rules came from the record run at 66660a0, whose markers file is the same bytes as that of the run at release 1.1 (8357209). The run took 38 min 21 s beside the release 1.1 (8357209) run's ECO and sign-off, at the lowest priority. The same command with ``--jobs 7`` then ran on the final GDS and the record run of the second ``make signoff`` at release 1.1 (8357209) (60 min 27 s, beside that run's own scripts and its release run) and printed the same lines, with the same counts for every rule.
 
 ::
 
@@ -125,5 +125,5 @@ What was not checked
 --------------------
 
 - ACTIVE.LUP.1 outside sign-off's 68 windows, as above.
-- The check is not part of ``make signoff``, since it takes about 40 minutes at 14 jobs on a free host, and it was run by hand on the database of 66660a0 and on that of the second run at ``v1.1``.
+- The check is not part of ``make signoff``, since it takes about 40 minutes at 14 jobs on a free host, and it was run by hand on the database of 66660a0 and on that of the second run at release 1.1 (8357209).
 - The deck's other rules that reach far (GATE.AUX.2 grows gates by 1 mm upwards, ACTIVE.AUX.3 looks for notches up to 1 mm wide) ran in every window and gave no marker; a fault of theirs that spans a clip's edge would not be seen.

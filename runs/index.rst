@@ -231,7 +231,7 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 86,779 standard cells
      - clean_rebuild.rst
-   * - d13525a (``v1.0``) one ``make signoff`` from a clean clone, and the release run
+   * - d13525a (release 1.0) one ``make signoff`` from a clean clone, and the release run
      - every stage, hand-off, sign-off and the project's own scripts in one call
      - 14.1
      - 0.0
@@ -276,7 +276,7 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 86,777 standard cells
      - make_signoff_66660a0.rst
-   * - 8357209 (``v1.1``) two ``make signoff`` calls from a clean clone, and ``signoff run --release`` on the second one's database
+   * - 8357209 (release 1.1) two ``make signoff`` calls from a clean clone, and ``signoff run --release`` on the second one's database
      - every stage, hand-off, sign-off and the project's own scripts in one call, twice with the same lines; the first built the same database as 66660a0's run
      - 13.6
      - 0.0
@@ -294,7 +294,7 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - no rule beyond a stock block's; ACTIVE.LUP.1 not run
      -
      - drc_full.rst
-   * - clock skew trials on the ``place.odb`` of the second ``make signoff`` at ``v1.1``
+   * - clock skew trials on the ``place.odb`` of the second ``make signoff`` at 8357209
      - clock tree, baseline and three changes to the scripted tree; skew at FF 32.4 ps, at best 29.1 ps
      -
      -

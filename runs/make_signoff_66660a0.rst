@@ -66,7 +66,7 @@ Figures of the record run
 
    * - Figure
      - This run
-     - Release 1.0 (one ``make signoff`` at ``v1.0``)
+     - Release 1.0 (one ``make signoff`` at release 1.0 (d13525a))
    * - Setup, worst (``func_aged``, SS)
      - +13.6 ps
      - +14.1 ps

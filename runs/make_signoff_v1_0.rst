@@ -4,7 +4,7 @@ One ``make signoff`` from a clean clone at v1.0
 The run
 -------
 
-Release 1.0 (commit d13525a, tag ``v1.0``) was cloned into a new folder, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before or after it and no file changed while it ran. It rebuilt every stage from the committed files (synthesis, floorplan, power grid, placement, clock tree, repair, global and detailed routing, the two ECO rounds, fill and GDS), built the hand-off views and checked them, ran ``signoff run signoff/pea_tile.toml --record``, and then the project's own scripts and their negative tests.
+Release 1.0 (commit d13525a, tag release 1.0 (d13525a)) was cloned into a new folder, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before or after it and no file changed while it ran. It rebuilt every stage from the committed files (synthesis, floorplan, power grid, placement, clock tree, repair, global and detailed routing, the two ECO rounds, fill and GDS), built the hand-off views and checked them, ran ``signoff run signoff/pea_tile.toml --record``, and then the project's own scripts and their negative tests.
 
 - Started 20:36 and ended 23:43 on 2026-12-20: 186 min 46 s of wall time on the 15-core host.
 - Stage times (``build/flow/logs/backend_times.log``): clock tree 86 s, repair 578 s, global route 265 s, detailed route 2,303 s, ECO round 1 1,605 s, ECO round 2 1,103 s, fill and GDS 41 s.

@@ -4,7 +4,7 @@ One ``make signoff`` from a clean clone at release 1.1
 The run
 -------
 
-Commit 8357209 (tag ``v1.1``) was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before or after it and no file changed while it ran. Its flow files are those of 66660a0, and its hand-off models and ``runs/signoff.csv`` are those that the one ``make signoff`` at 66660a0 built (``runs/make_signoff_66660a0.rst``). It rebuilt every stage from the committed files, built the hand-off views and checked them, ran ``signoff run signoff/pea_tile.toml --record``, and then the project's own scripts and their negative tests.
+Commit 8357209 (tag release 1.1 (8357209)) was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before or after it and no file changed while it ran. Its flow files are those of 66660a0, and its hand-off models and ``runs/signoff.csv`` are those that the one ``make signoff`` at 66660a0 built (``runs/make_signoff_66660a0.rst``). It rebuilt every stage from the committed files, built the hand-off views and checked them, ran ``signoff run signoff/pea_tile.toml --record``, and then the project's own scripts and their negative tests.
 
 - Started 07:47 on 2026-12-21 and ended 11:33: 225 min 28 s of wall time on the 15-core host, and ``make`` ended with exit status 0. Beside it ran the whole-die DRC of the previous database at the lowest priority (``runs/drc_full.rst``), and short trials of that check.
 - Back-end stage times (``build/flow/logs/backend_times.log``): clock tree 114 s, repair 608 s, global route 274 s, the three clock pre-route batches 437, 1,318 and 786 s, detailed route 1,981 s, ECO round 1 1,554 s, ECO round 2 330 s, fill and GDS 55 s.

@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
     dict incr counts "clock gates"
   } elseif {[string match delaybuf* $name]} {
     dict incr counts "delay buffers"
-  } elseif {[string match hold* $name]} {
+  } elseif {[regexp {(^|/)hold[0-9]+$} $name]} {
     dict incr counts "hold buffers"
   } elseif {[string match clk*_buffer $name] || [string match clkbuf* $name]} {
     dict incr counts "clock-tree buffers"

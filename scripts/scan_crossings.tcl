@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
   if {$worst_hop eq "" || $slack < [lindex $worst_hop 0]} {
     set worst_hop [list $slack [$source getName] [$inst getName]]
   }
-  set held [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] hold*]]
+  set held [llength [lsearch -all -regexp [lmap cell $cells {$cell getName}] {(^|/)hold[0-9]+$}]]
   incr shift_hold_cells $held
   set from [domain $source]
   set to [domain $inst]
@@ -111,9 +111,10 @@ foreach inst [$block getInsts] {
 }
 
 # Hold cells on functional paths: every hold buffer that no scan input is reached through
+# Hold buffers placed inside a module carry its path in front of their name.
 set hold_cells 0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     incr hold_cells
   }
 }

@@ -4,7 +4,7 @@ Gokyo-PEA is a convolution and block-matching array tile for an automotive front
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture is the final routed and filled database of the one `make signoff` at 66660a0 (the same layout as the one `make signoff` at `v1.1` rebuilt), drawn afterwards by the scripts of `make backend-images` on its build folder: the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest. The clock tree's latency picture is `runs/clock_tree.png`, the clock nets alone are `runs/clock_layout.png`, and the global route's congestion map is `runs/global_route_congestion.png` (the same file as release 1.0's, since the stages up to global routing did not change).
+The picture is the final routed and filled database of the one `make signoff` at 66660a0 (the same layout as the one `make signoff` at 8357209 rebuilt), drawn afterwards by the scripts of `make backend-images` on its build folder: the nine strip and ROI banks in the west, the coefficient bank east of them at mid-height, and the array and east band filling the rest. The clock tree's latency picture is `runs/clock_tree.png`, the clock nets alone are `runs/clock_layout.png`, and the global route's congestion map is `runs/global_route_congestion.png` (the same file as release 1.0's, since the stages up to global routing did not change).
 
 The specification is in `doc/`: the tile plan (`doc/plan.rst`, with the floorplan, clocking and the derivation of sizes and margins), the tile interface (`doc/interface.rst`, ports, registers, descriptors and every meeting of requests), the design review (`doc/design_review.rst`) and the integration notes for the SoC (`doc/integration.rst`). `runs/` records the runs that decided something.
 
@@ -12,58 +12,58 @@ The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). The only ch
 
 ## Targets and results
 
-Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. The figures below come from one `make signoff` from a clean clone of release 1.1 (commit 8357209, tag `v1.1`) into an empty build folder (`runs/make_signoff_v1_1.rst`). The call rebuilt every stage, the hand-off views and their checks, ran `signoff run signoff/pea_tile.toml --record` and then the project's own scripts, and ended with exit status 0 in 225 min 28 s. Its sign-off ended **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included. The release run that followed was cut short when the machine stopped, and its build folder was lost. A second `make signoff` from the same clone into a new empty folder (245 min 39 s, exit status 0) repeated every flow line, sign-off line and line of the project's own scripts, and `signoff run --release` from the same clone on that database then gave **SIGNOFF PASS** too. The first run's database is the one that the `make signoff` at 66660a0 built (`runs/make_signoff_66660a0.rst`): the same ODB and DEF bytes, the same GDS layout, and every figure of the record run the same.
+Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. The figures below come from one `make signoff` from a clean clone of release 1.1 (commit 8357209) into an empty build folder (`runs/make_signoff_v1_1.rst`). The call rebuilt every stage, the hand-off views and their checks, ran `signoff run signoff/pea_tile.toml --record` and then the project's own scripts, and ended with exit status 0 in 225 min 28 s. Its sign-off ended **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included. The release run that followed was cut short when the machine stopped, and its build folder was lost. A second `make signoff` from the same clone into a new empty folder (245 min 39 s, exit status 0) repeated every flow line, sign-off line and line of the project's own scripts, and `signoff run --release` from the same clone on that database then gave **SIGNOFF PASS** too. The first run's database is the one that the `make signoff` at 66660a0 built (`runs/make_signoff_66660a0.rst`): the same ODB and DEF bytes, the same GDS layout, and every figure of the record run the same.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | `v1.1`, `make signoff` |
-| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | `v1.1`, `make signoff` |
-| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | `v1.1`, `make signoff` |
-| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | `v1.1`, `make signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `v1.1`, `make signoff` |
-| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6, 86,777 standard cells in the final layout | `v1.1`, `make signoff` (`make synth`, `make vt-share`) |
-| Outline | 2:1, 50% starting utilization, die at most 33,600 um2 | die 259.2 x 129.6 um (33,592 um2) fixed since the freeze, core 254.88 x 125.28 um, 49.1% at the floorplan | c2ee4d5 `make floorplan`; `v1.1`, `make signoff` |
-| Setup, every mode, SS and FF (and TT) | no negative slack | +13.6 ps (func_aged at SS) | `v1.1`, `make signoff` |
-| Hold, every mode, SS and FF (and TT) | no negative slack | +6.0 ps (func_aged at FF) | `v1.1`, `make signoff` |
-| Slew | 100 ps on data, 60 ps on clocks | 0 pins over in any mode and corner; worst data pin 87.3 ps at SS, worst clock pin 50.2 ps at TT | `v1.1`, `make signoff` |
-| Port skew at port registers | 50 ps (100 ps on clk_ctrl) | 15.5 ps at SS on clk, 17.2 ps on clk_ctrl (func_aged) | `v1.1`, `make signoff` |
-| Clock transition at every clock pin, SS and FF | 60 ps | 58.8 ps at SS, 47.5 ps at FF | `v1.1`, `make signoff` (`make clock-tree`) |
-| Clock skew and insertion delay | 40 ps and 330 ps at SS, 25 ps and 200 ps at FF (tile plan, Clock tree) | 39.7 ps, 223.0 to 314.4 ps (mean 292.0) at SS; **28.6 ps**, 141.2 to 200.0 ps (mean 183.4) at FF; SRAMs 7.9 ps early to 12.2 ps late; no delay buffers | `v1.1`, `make signoff` (`make clock-tree`) |
-| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | met: all 101 nets (33 failed in release 1.0) | `v1.1`, `make signoff` (`make clock-layers`) |
-| Hold buffers | as few as the skew allows | 3,764 (6,186 in the first full pass), 3,009 of them on scan hops and 755 on functional paths | `v1.1`, `make signoff` (`make clock-tree`, `make scan-crossings`) |
-| Static IR drop at SS | at most 2.5% per rail | 1.91% (12.1 mV, VSS), 1.87% (11.8 mV, VDD) | `v1.1`, `make signoff` |
-| DRC and LVS | no class of error beyond a stock block's | sign-off: 0 violations on the 68 windows of 10 um that it draws out of 338, the same 68 in the release run; LVS clean. Whole die, own check (`make drc-full`, the flow's deck in every window): no rule beyond a stock block's, with M1.S.4-5 (4 markers at AO31x2 pins) taken as stock by its written reason, and ACTIVE.LUP.1 not run | `v1.1`, `make signoff`; whole die on the second `make signoff`'s database and on 66660a0's, `runs/drc_full.rst` |
-| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 494 mm of wire | `v1.1`, `make signoff` |
-| SLVT share | at most 28% of instances | 23.2% | `v1.1`, `make signoff` (`make vt-share`) |
-| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS; scan hops hold by 6.0 ps or more at FF, the 28 between clk and clk_ctrl registers by 44.1 ps | `v1.1`, `make signoff` (`make scan-check`, `make scan-crossings`) |
-| Hand-off views | rebuilt views equal to the committed ones; models within 1 ps of the tile | `rebuilt` 6 of 6 in the record and the release run; every model within 0.00 ps of the tile; constraints within 0.1 ps | `v1.1`, `make signoff` and `signoff run --release` |
-| Power | reported | 66.7 mW on the workload (42.9 mW in the SRAMs) | `v1.1`, `make signoff` |
-| Sign-off in one `make signoff` from a clean clone | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included (`record` not applicable in a `--record` run); `make` exit status 0; 225 min 28 s | `v1.1`, `make signoff` |
-| Sign-off, release | SIGNOFF PASS, nothing open | **SIGNOFF PASS**, 30 passed (frozen, antenna, levels and faults not applicable), `lock`, `rebuilt` and `record` included; 28 min 44 s | `v1.1`, `signoff run --release` on the second `make signoff`'s database |
+| 5x5 tile time, sustained | at most 32 cycles | 28 (`bench_tile_cycles`) | 8357209, `make signoff` |
+| Coefficient address to accumulate | at most 5 cycles | 5 (`bench_coef_latency`) | 8357209, `make signoff` |
+| Last accumulate to first beat and match beat | at most 7 cycles | 3 and 5; figure 5 (`bench_drain_latency`) | 8357209, `make signoff` |
+| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | 8357209, `make signoff` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 8357209, `make signoff` |
+| Instances | about 50,000 planned; COLUMNS 6 to 8 nearest it | 74,441 synthesized with COLUMNS = 6, 86,777 standard cells in the final layout | 8357209, `make signoff` (`make synth`, `make vt-share`) |
+| Outline | 2:1, 50% starting utilization, die at most 33,600 um2 | die 259.2 x 129.6 um (33,592 um2) fixed since the freeze, core 254.88 x 125.28 um, 49.1% at the floorplan | c2ee4d5 `make floorplan`; 8357209, `make signoff` |
+| Setup, every mode, SS and FF (and TT) | no negative slack | +13.6 ps (func_aged at SS) | 8357209, `make signoff` |
+| Hold, every mode, SS and FF (and TT) | no negative slack | +6.0 ps (func_aged at FF) | 8357209, `make signoff` |
+| Slew | 100 ps on data, 60 ps on clocks | 0 pins over in any mode and corner; worst data pin 87.3 ps at SS, worst clock pin 50.2 ps at TT | 8357209, `make signoff` |
+| Port skew at port registers | 50 ps (100 ps on clk_ctrl) | 15.5 ps at SS on clk, 17.2 ps on clk_ctrl (func_aged) | 8357209, `make signoff` |
+| Clock transition at every clock pin, SS and FF | 60 ps | 58.8 ps at SS, 47.5 ps at FF | 8357209, `make signoff` (`make clock-tree`) |
+| Clock skew and insertion delay | 40 ps and 330 ps at SS, 25 ps and 200 ps at FF (tile plan, Clock tree) | 39.7 ps, 223.0 to 314.4 ps (mean 292.0) at SS; **28.6 ps**, 141.2 to 200.0 ps (mean 183.4) at FF; SRAMs 7.9 ps early to 12.2 ps late; no delay buffers | 8357209, `make signoff` (`make clock-tree`) |
+| Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | met: all 101 nets (33 failed in release 1.0) | 8357209, `make signoff` (`make clock-layers`) |
+| Hold buffers | as few as the skew allows | 3,764 (6,186 in the first full pass), 3,009 of them on scan hops and 755 on functional paths | 8357209, `make signoff` (`make clock-tree`, `make scan-crossings`) |
+| Static IR drop at SS | at most 2.5% per rail | 1.91% (12.1 mV, VSS), 1.87% (11.8 mV, VDD) | 8357209, `make signoff` |
+| DRC and LVS | no class of error beyond a stock block's | sign-off: 0 violations on the 68 windows of 10 um that it draws out of 338, the same 68 in the release run; LVS clean. Whole die, own check (`make drc-full`, the flow's deck in every window): no rule beyond a stock block's, with M1.S.4-5 (4 markers at AO31x2 pins) taken as stock by its written reason, and ACTIVE.LUP.1 not run | 8357209, `make signoff`; whole die on the second `make signoff`'s database and on 66660a0's, `runs/drc_full.rst` |
+| Routing | 0 router markers, M1 to M7 for signals | 0 markers, 494 mm of wire | 8357209, `make signoff` |
+| SLVT share | at most 28% of instances | 23.2% | 8357209, `make signoff` (`make vt-share`) |
+| Scan | 16 balanced chains, flushed on the final netlist | 16 chains of 421 or 422 flops, SCAN PASS; scan hops hold by 6.0 ps or more at FF, the 28 between clk and clk_ctrl registers by 44.1 ps | 8357209, `make signoff` (`make scan-check`, `make scan-crossings`) |
+| Hand-off views | rebuilt views equal to the committed ones; models within 1 ps of the tile | `rebuilt` 6 of 6 in the record and the release run; every model within 0.00 ps of the tile; constraints within 0.1 ps | 8357209, `make signoff` and `signoff run --release` |
+| Power | reported | 66.7 mW on the workload (42.9 mW in the SRAMs) | 8357209, `make signoff` |
+| Sign-off in one `make signoff` from a clean clone | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included (`record` not applicable in a `--record` run); `make` exit status 0; 225 min 28 s | 8357209, `make signoff` |
+| Sign-off, release | SIGNOFF PASS, nothing open | **SIGNOFF PASS**, 30 passed (frozen, antenna, levels and faults not applicable), `lock`, `rebuilt` and `record` included; 28 min 44 s | 8357209, `signoff run --release` on the second `make signoff`'s database |
 
-Release 1.0 (`v1.0`) had setup +14.1 ps, hold +8.1 ps, worst data slew 96.9 ps, clock skew 40.6 ps at SS and 27.9 ps at FF, and 33 of 101 clock nets with wire below M5 (`runs/make_signoff_v1_0.rst`).
+Release 1.0 (d13525a) had setup +14.1 ps, hold +8.1 ps, worst data slew 96.9 ps, clock skew 40.6 ps at SS and 27.9 ps at FF, and 33 of 101 clock nets with wire below M5 (`runs/make_signoff_v1_0.rst`).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1` (8357209). Its flow files are those of 66660a0; the commits between add only the hand-off models and the record of the run at 66660a0, documents, pictures and report excerpts, and empty `signoff/pending`. `make signoff` from a clean clone of `v1.1` beside the locked limits rebuilt everything and passed, twice, and `signoff run signoff/pea_tile.toml --release -j 14` from the same clone judged the second run's database (`runs/make_signoff_v1_1.rst`). Commits after the tag add records, documents, the whole-die DRC check and the clock skew trials, and change no step that `make signoff` runs. Release 1.0 stays tagged `v1.0` (`runs/make_signoff_v1_0.rst`). The exit criteria stand as follows:
+Release 1.1 is commit 8357209. Its flow files are those of 66660a0; the commits between add only the hand-off models and the record of the run at 66660a0, documents, pictures and report excerpts, and empty `signoff/pending`. `make signoff` from a clean clone of 8357209 beside the locked limits rebuilt everything and passed, twice, and `signoff run signoff/pea_tile.toml --release -j 14` from the same clone judged the second run's database (`runs/make_signoff_v1_1.rst`). The commits after it up to 48f3b4f add records, documents, the whole-die DRC check and the clock skew trials, and change no step that `make signoff` runs. Release 1.0 is commit d13525a (`runs/make_signoff_v1_0.rst`). The exit criteria stand as follows:
 
 | Exit criterion | Figure | State |
 |---|---|---|
-| 1. SIGNOFF PASS at both corners under the grade's derate and transition limits, hold met fresh and aged, in one `make signoff` from a clean clone | SIGNOFF PASS in each of two `make signoff` calls at `v1.1` (29 passed) and in the release run on the second one's database; setup +13.6 ps, hold +6.0 ps, slew 0 pins over | met |
+| 1. SIGNOFF PASS at both corners under the grade's derate and transition limits, hold met fresh and aged, in one `make signoff` from a clean clone | SIGNOFF PASS in each of two `make signoff` calls at 8357209 (29 passed) and in the release run on the second one's database; setup +13.6 ps, hold +6.0 ps, slew 0 pins over | met |
 | 2. Clock-layer report: every clock net above the leaf level on M5 to M7 beyond pin access | all 101 nets, on the routed and the final database | met |
 | 3. Sustained 5x5 tiles in 32 cycles or fewer, both fixed latencies met | 28 cycles; 5 and 5 cycles | met |
 | 4. Hand-off views | abstract, four Liberty models and the pin file rebuilt equal to `handoff/` in the record and the release run; models within 0.00 ps; constraints within 0.1 ps | met |
 
 ## What is open
 
-Both `make signoff` calls at `v1.1` and the release run pass, and `signoff/pending` is empty. Open:
+Both `make signoff` calls at 8357209 and the release run pass, and `signoff/pending` is empty. Open:
 
 - Clock skew at FF is 28.6 ps against the plan's 25 ps target (at SS 39.7 ps, inside its 40 ps). Three trials at the clock tree stage (`runs/clock_skew_trials.rst`) show what holds it up: the second-level branches carry different wire and load, and sizing branches or taps cannot reach that spread. Moving taps between branches took the FF skew from 32.4 to 29.1 ps on placement estimates at that stage, but has not been through routing or sign-off. Both figures have margin against the sign-off limits that the targets were derived from: port registers sit within 17.2 ps of the mean, against 50 ps. The latest arrival at FF reads 200.0 ps against its 200 ps target.
 - 3,009 of the 3,764 hold buffers sit on scan hops. Reordering the chains by clock gate was not tried.
 
 Other limits of what was done:
 
-- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, in `--release` as well (its help, section decks). The project's own `make drc-full` runs the flow's KLayout deck on all 338 windows (`runs/drc_full.rst`) and stands in for the rest: it found no rule beyond a stock block's. It does not run ACTIVE.LUP.1, whose 30 um reach exceeds its 1 um halo, so that rule is checked only on sign-off's 68 windows. It accepts M1.S.4-5 (4 markers where the router's V1 via meets an AO31x2 cell's M1 pin) by a written reason: the sign-off command counts that rule among those that stock blocks break. It ran on the database of 66660a0 and on that of the second `make signoff` at `v1.1`, with the same counts, and is not part of `make signoff`.
+- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, in `--release` as well (its help, section decks). The project's own `make drc-full` runs the flow's KLayout deck on all 338 windows (`runs/drc_full.rst`) and stands in for the rest: it found no rule beyond a stock block's. It does not run ACTIVE.LUP.1, whose 30 um reach exceeds its 1 um halo, so that rule is checked only on sign-off's 68 windows. It accepts M1.S.4-5 (4 markers where the router's V1 via meets an AO31x2 cell's M1 pin) by a written reason: the sign-off command counts that rule among those that stock blocks break. It ran on the database of 66660a0 and on that of the second `make signoff` at 8357209, with the same counts, and is not part of `make signoff`.
 - The clock layers were closed by routing the clock nets above the leaf level first, with M2 to M4 closed to them beyond 0.3 um of their pins (`flow/clock_route.tcl`, `runs/clock_pre_route.rst`). This adds 42 to 50 minutes to the route stage at 14 threads; the third batch spends most of its time on markers against its own obstructions.
 - The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
 - The SRAMs have typical views only, so their timing and power are estimates.
