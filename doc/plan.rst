@@ -386,7 +386,7 @@ The tree is built by our own script, from the ``clk`` pin to every clock pin, an
 
 Almost every register sits behind one of the 363 clock gates of the RTL, which hold 3 to 31 registers each. Only 311 registers on ``clk`` and 14 on ``clk_ctrl`` have no gate. Each gate is moved to the middle of its registers and becomes one sink of the tree, and the free registers are grouped, ten at most within 20 um, behind a BUFx4f leaf buffer. Every gate is swapped for the LVT ICGx8DC. The RVT ICGx5 of the RTL took 35 to 74 ps at SS and left up to 87 ps of transition on its registers, while the ICGx8DC takes 22 to 41 ps with at most 45 ps, which is about what a leaf buffer takes. Gated and free registers then arrive together.
 
-The sinks (gates and leaf buffers) are cut in two by count, across the longer side of their box and then across the other, three times over. That gives three levels of four branches, laid out two by two like an H, and 64 taps with the same number of sinks each (about six) on a compact patch. A tap stands at the mean position of its sinks and a branch at the centre of its children's box, which makes the four wires to the children about equal. Where one branch of a level is longer than 70 um, every branch of that level gets a repeater halfway. In this design that applies to the four branches from the centre, which reach 97 um. The centre and the first branches are BUFx24, the repeaters match their level, and the second branches and the taps are BUFx12f. A tap is stepped up to BUFx16f or BUFx24 when its output transition passes 50 ps or its registers arrive more than 6 ps after the mean.
+The sinks (gates and leaf buffers) are cut in two by count, across the longer side of their box and then across the other, three times over. That gives three levels of four branches, laid out two by two like an H, and 64 taps with the same number of sinks each (about six) on a compact patch. A tap stands at the mean position of its sinks and a branch at the centre of its children's box, which makes the four wires to the children about equal. Where one branch of a level is longer than 70 um, every branch of that level gets a repeater halfway. In this design that applies to the four branches from the centre, which reach 97 um. The centre and the first branches are BUFx24, the repeaters match their level, and the second branches and the taps are BUFx12f. A tap is stepped up to BUFx16f or BUFx24 when its output transition passes 50 ps or its registers arrive more than 6 ps after the mean. The second-level nets still carry different wire and load, so after sizing a tap whose registers are more than 6 ps off the mean moves once to the upper-tree net, driven within 50 um, whose arrival puts them nearest to the mean. At the tree stage of release 1.1 that moved 19 taps and took the FF skew on estimates from 32.4 to 29.1 ps. A second round overshot, and neither sizing of the second-level branches nor smaller clock gates under light loads helped (the clock skew trials in ``runs/``).
 
 The control clock gate (``clk_ctrl``) stands in for a second-level branch. Its output drives taps of its own, so the control registers sit as deep in the tree as the core's, and it is fed from the first-level branch net, driven within 50 um, whose arrival puts them nearest to the mean. The SRAM clock pins have branches of their own. The banks are split by row and each row in two, and each group of two or three banks gets a BUFx12f in the channel between the macro rows, fed from the nearest second-level branch, with one more BUFx12f beside each bank's clock pin. The banks then sit as deep in the tree as the registers. We first planned them 20 ps early, to cover part of their 50 ps input hold, but no feed point gives that offset without loading an upper branch past the 60 ps transition limit, so hold repair covers the SRAM inputs instead. A single buffer for a row of five banks left 100 ps at the far bank buffers in a trial.
 
@@ -406,9 +406,13 @@ The timing ECO works on the extracted routed database in two rounds, the second 
 Scan
 ----
 
-Every flop is swapped for the kit's scan flop of the same drive and threshold (``SDFH``) after the floorplan, with SE on ``scan_en``. After global placement the flops are stitched into sixteen chains by location: the core is cut into sixteen stripes of equal flop count, and each chain snakes up its stripe. A synchronizer's first stage is always stitched straight into its own second stage, so no chain ends on a first stage. The chains hold 421 or 422 flops. ``SDFH`` has only an inverted output, so a chain inverts when its length is odd, and the scan shift check takes each chain's length and polarity from the netlist. ``scan_en`` and ``test_mode`` are buffered at their ports and fanned out by trees of their own.
+Every flop is swapped for the kit's scan flop of the same drive and threshold (``SDFH``) after the floorplan, with SE on ``scan_en``. ``scan_en`` and ``test_mode`` are buffered at their ports and fanned out by trees of their own. The chains hold 421 or 422 flops. ``SDFH`` has only an inverted output, so a chain inverts when its length is odd, and the scan shift check takes each chain's length and polarity from the netlist.
 
-Scan shift runs at 100 MHz. In test mode ``clk_ctrl`` is ``clk``, so the chains mix registers of both domains without lockup latches. The scripted clock tree puts the control registers on the mean arrival at SS, and in the first run with it the 28 hops between ``clk`` and ``clk_ctrl`` registers held by 43.2 ps or more at FF, so no lockup latch is needed. OpenSTA cannot time the shift modes, because ``test_mode`` holds every gate's SE high and it then passes no clock edge through the gates, so the project's scan-crossing report times the hops with the functional clocks and ``scan_en`` held high. The flow's hold repair already covers the scan inputs with ``scan_en`` held low, since their hold checks do not depend on it. Most hold buffers sit on scan hops (3,009 of 3,766 in the final database of that run), because the chains are stitched by position and neighbours in a chain often hang on different clock gates.
+The chains are built in two steps. After global placement the flops are stitched into sixteen chains by location: the core is cut into sixteen stripes of equal flop count, and each chain snakes up its stripe. That fixes which flops belong to which chain, so each chain stays near its own ports. Once the clock tree is built, the repair stage keeps each chain's flops and ports and orders them again by the tree. Taps come latest first, by the mean early arrival at FF of their registers, then within a tap the leaves (clock gates and leaf buffers), again latest first, and within a leaf the flops snake along the placement rows. A synchronizer's second stage stays right behind its first stage, so no chain ends on a first stage. Repeaters that fed only scan inputs are removed.
+
+The order follows hold. A hop from one flop to the next needs about 16 ps at FF when both hang on the same leaf net (the hold check's 10 ps of uncertainty included), and it loses whatever the capturing flop is clocked later than the launching one. By position, 3,325 of the 6,734 hops went to a later leaf and 153 by more than 5 ps, so with the hold repair's 15 ps margin almost every hop took buffers (3,009 of the 3,764 hold buffers in release 1.1). In tree order only 631 hops change leaf and 197 change tap, and every change of leaf goes to an earlier or equal mean arrival, so the skew between neighbours helps hold. On the release 1.1 clock tree this left 14 hops more than 5 ps later than their predecessor and none more than 10 ps. The cost is wire: the tap steps run along the stripe, and the chains grow from 12 mm to about 30 mm of estimated wire, which the electrical repair buffers.
+
+Scan shift runs at 100 MHz. In test mode ``clk_ctrl`` is ``clk``, so the chains mix registers of both domains without lockup latches. The scripted clock tree puts the control registers on the mean arrival at SS, and the hops between ``clk`` and ``clk_ctrl`` registers hold by more than 40 ps at FF, so no lockup latch is needed. OpenSTA cannot time the shift modes, because ``test_mode`` holds every gate's SE high and it then passes no clock edge through the gates, so the project's scan-crossing report times the hops with the functional clocks and ``scan_en`` held high, and counts the hold buffers on scan hops and on functional paths. The flow repairs hold on the scan inputs in a pass of its own with ``scan_en`` held high and a margin of 5 ps, after the functional paths are repaired with 10 ps.
 
 RTL freeze
 ----------

@@ -16,7 +16,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.sum
 cts: $(FLOW)/cts.odb
 
 # Timing repair with the built tree
-$(FLOW)/cts_repair.sum: $(FLOW)/cts.odb $(SDC) flow/cts_repair.tcl flow/kit.tcl FORCE
+$(FLOW)/cts_repair.sum: $(FLOW)/cts.odb $(SDC) flow/cts_repair.tcl flow/scan_order.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/cts_repair.odb: $(FLOW)/cts_repair.sum

@@ -464,6 +464,28 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
+# Tap sources
+# A tap whose registers are more than 6 ps off the mean after sizing moves to the upper-tree net,
+# driven within 50 um, whose arrival puts its registers nearest to the mean. One round only: a
+# second round reads the delays below each moved tap again and overshot in a trial (FF skew 32.4 ps
+# before, 29.1 after one round, 32.3 after two).
+set flop_mean [lindex [arrival_stats $all_flops] 1]
+set moved 0
+foreach net [dict get $level_nets 0] {
+  set offset [expr {[lindex [arrival_stats [tap_registers $net]] 1] - $flop_mean}]
+  if {abs($offset) <= 6.0} continue
+  set input [[[$net getFirstOutput] getInst] findITerm A]
+  set old [[$input getNet] getName]
+  lassign [choose_source $input [tap_registers $net] $flop_mean] source expected
+  if {$source ne $old} {
+    incr moved
+    puts [format "tap source: %s from %s to %s, %.1f ps off, expected %.1f ps against %.1f" [$net getName] $old $source $offset $expected $flop_mean]
+  }
+}
+estimate_parasitics -placement
+lassign [arrival_stats $all_flops] low mean high
+puts [format "tap sources: %d taps moved, registers %.1f to %.1f ps" $moved $low $high]
+
 set report [open build/flow/reports/cts_arrivals.rpt w]
 foreach {group pins} [list "ungated core flops" $core_flops "gated flops" $gated_flops \
                         "ungated control flops" $control_flops "all flops" $all_flops "SRAMs" $sram_pins] {

@@ -21,6 +21,11 @@ set_propagated_clock [all_clocks]
 
 report_corner_slacks "after tree"
 
+# Scan chains in clock-tree order
+source flow/scan_order.tcl
+estimate_parasitics -placement
+report_corner_slacks "after scan order"
+
 # Electrical repair on the new tree's loads
 repair_design -slew_margin 25 -cap_margin 20
 report_corner_slacks "after electrical repair"
@@ -31,24 +36,42 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 report_corner_slacks "after setup repair"
 
 # Hold, fresh and aged, at SS and FF
-# A margin of 15 ps covers the difference between estimated and extracted wires.
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+# The platform bars the HB delay cells with every other xp cell. They are let in for hold alone,
+# since one gives the delay of several small buffers.
+unset_dont_use [get_lib_cells */HB*xp67_*]
+
+# The AXI inputs also get the minimum input delay that the shift modes count, from the mean arrival
+# over all registers (see the ECO), so that their hold is repaired before routing.
+source /opt/signoff/sdc.tcl
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+                           s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
+
+# Functional paths first, with the scan inputs left to the pass below. The release 1.1 run lost
+# 7 ps of FF hold from here to the routed database, so a 10 ps margin leaves the ECO little to do.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 report_corner_slacks "after hold repair"
+unset_path_exceptions -hold -to $scan_inputs
 
 # Hold on the scan hops
-# A check that the repair above covered the scan inputs: it runs again with scan_en high, which
-# times exactly those hops. Their hold checks do not depend on scan_en in the kit's views, and in
-# the first run of the scripted tree this pass found nothing left to repair.
+# Timed with scan_en high. In clock-tree order most hops stay within one leaf net, where the
+# estimate misses little, so their margin is 5 ps, and the routed ECO repairs what routing takes.
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 report_corner_slacks "after scan hold repair"
 set_case_analysis 0 [get_ports scan_en]
 
 # Slew of the hold buffers' nets
 # Hold buffers are small cells, and some land on the long window-feed nets. A first pass without
-# this step left 603 pins over 100 ps at SS after routing, most of them there.
+# this step left 603 pins over 100 ps at SS after routing, most of them there. Its resizing takes
+# a few picoseconds off some hold paths, which a last pass gives back.
 repair_design -slew_margin 25 -cap_margin 20
 report_corner_slacks "after second electrical repair"
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+report_corner_slacks "after last hold repair"
+set_dont_use [get_lib_cells */HB*xp67_*]
 
 # Legal placement
 detailed_placement

@@ -160,7 +160,13 @@ set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb*
 set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# Hold with the HB delay cells let in
+# An HB4 takes about 120 ps at SS, and in a repair-stage trial that allowed setup misses it cost
+# 132 ps of setup. No round follows the last one, so this repair may not break setup.
+unset_dont_use [get_lib_cells */HB*xp67_*]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67_*]
 
 # Legalization
 # Only new and resized cells move. When their neighbours moved too, the first scripted-tree run

@@ -1,12 +1,12 @@
 Clock skew at FF: three trials at the clock tree stage
 ======================================================
 
-The tile plan (section Clock tree) aims for 40 ps of skew at SS and 25 ps at FF. The one ``make signoff`` at ``v1.1`` ended at 39.7 ps and 28.6 ps on the extracted final database (``runs/make_signoff_v1_1.rst``). We tried three changes to the scripted tree, each judged at the clock tree stage, to find what holds the FF figure up.
+The tile plan (section Clock tree) aims for 40 ps of skew at SS and 25 ps at FF. The one ``make signoff`` at release 1.1 (8357209) ended at 39.7 ps and 28.6 ps on the extracted final database (``runs/make_signoff_v1_1.rst``). We tried three changes to the scripted tree, each judged at the clock tree stage, to find what holds the FF figure up.
 
 How the trials were run
 -----------------------
 
-Every trial starts from the ``place.odb`` of the second ``make signoff`` at ``v1.1`` applies one patch of ``runs/clock_skew_trials/`` to ``flow/cts.tcl`` in a scratch clone, and runs the stage. ``scripts/tap_arrivals.tcl`` then writes the late arrival of every register on ``clk`` in ``func_aged``, with the arrivals at the outputs of its leaf driver, its tap and its second-level branch, once at SS and once at FF with placement estimates. ``scripts/tap_offsets.py`` splits the spread by level. The baseline is that run's own ``cts.odb``. Placement estimates read the skew higher than extraction does: the baseline gives 42.7 ps at SS and 32.4 ps at FF here, and its routed and repaired database gave 39.7 ps and 28.6 ps.
+Every trial starts from the ``place.odb`` of the second ``make signoff`` at release 1.1 (8357209), applies one patch of ``runs/clock_skew_trials/`` to ``flow/cts.tcl`` in a scratch clone, and runs the stage. ``scripts/tap_arrivals.tcl`` then writes the late arrival of every register on ``clk`` in ``func_aged``, with the arrivals at the outputs of its leaf driver, its tap and its second-level branch, once at SS and once at FF with placement estimates. ``scripts/tap_offsets.py`` splits the spread by level. The baseline is that run's own ``cts.odb``. Placement estimates read the skew higher than extraction does: the baseline gives 42.7 ps at SS and 32.4 ps at FF here, and its routed and repaired database gave 39.7 ps and 28.6 ps.
 
 Where the skew comes from
 -------------------------
@@ -33,7 +33,7 @@ Trials
      - Skew FF
      - Mean SS
    * - Baseline
-     - the stage of ``v1.1``
+     - the stage of release 1.1 (8357209)
      - 42.7 ps
      - 32.4 ps
      - 318.6 ps
@@ -57,6 +57,8 @@ Trials
      - 42.3 ps
      - **29.1 ps**
      - 324.1 ps
+
+A fourth trial came after trial 3 was taken into the flow. The tree stage's own view of the spread below the taps (15 to 35 ps at FF) pointed at the clock gates, which drive 3 to 31 registers each. Trial 4 (``t4_gate_sizes.patch``, on top of the one-round re-sourcing) stepped a gate down the ICG DC family (ICGx2p67DC to ICGx8DC, one footprint) to the smallest size whose delay to its registers stayed within the gates' upper quartile (34.9 ps at SS) and whose output transition stayed within 45 ps. It stepped 256 of 363 gates down and gave 40.9 ps at SS and 29.8 ps at FF, against 42.3 and 29.1 ps without it. The smallest DC gate is barely slower than the largest under a light load (17.1 against 15.5 ps at FF for eight registers), because the gate's own latch and AND stage set its delay. The tap sizing that follows then stepped 34 taps up in its second round. The earliest registers sit behind BUFx4f leaf buffers with one or two registers, and the latest behind ``clk_tap_19``, a BUFx24 that stands far from ``clk_h2_0`` and drives three gates of 24 registers. The trial was not taken.
 
 Trial 1 made the late branches later. Their outputs spread from 234.6 to 255.9 ps at SS after the step-up, against 249.1 ps before, because the larger cells load the first-level nets and the delay of these branches is in their wire. Trial 2 found only four taps with room under the transition limit (``clk_tap_0``, ``clk_tap_1``, ``clk_tap_3`` and ``clk_tap_4``) and left the late end as it was. Trial 3 moved 19 taps in its first round, six late taps to earlier branches and 13 early ones to later branches, and took 3.3 ps off the FF skew. A second round moved 19 more and overshot, since each move shifts the load of two branch nets, which the rule's 0.1 ps per micron does not see. Clock pins stayed within the 60 ps limit in every trial (the stage's slew report lists no clock pin).
 
