@@ -130,7 +130,7 @@ signoff: $(FLOW)/final.gds
 	status=0; \
 	signoff run signoff/pea_tile.toml --record --out build/signoff/pea_tile > build/signoff/pea_tile.log 2>&1 || status=1; \
 	tail -n 1 build/signoff/pea_tile.log; \
-	$(MAKE) -k backend-checks backend-negative reset-check scan-check scan-negative || status=1; \
+	$(MAKE) -k backend-checks backend-negative reset-check scan-check scan-negative power-split || status=1; \
 	exit $$status
 
 clean:

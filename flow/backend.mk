@@ -3,7 +3,7 @@
 
 STAGE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/backend_times.log
 
-.PHONY: cts cts_repair global_route route eco finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings backend-negative backend-images drc-full drc-full-negative
+.PHONY: cts cts_repair global_route route eco vt_recover finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings power-split backend-negative backend-images drc-full drc-full-negative
 
 # Clock tree
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
@@ -109,6 +109,12 @@ pin-order: $(FLOW)/final.odb
 scan-crossings: $(FLOW)/final.odb
 	$(OPENROAD) scripts/scan_crossings.tcl > $(LOGS)/scan_crossings.log 2>&1 || { tail -3 $(LOGS)/scan_crossings.log; exit 1; }
 	grep -h "^scan crossings" $(LOGS)/scan_crossings.log
+
+# Power by group at SS on the workload activity of the sign-off record run, and leakage at SS, TT
+# and FF; runs after make signoff
+power-split: $(FLOW)/final.odb
+	$(OPENROAD) scripts/power_split.tcl > $(LOGS)/power_split.log 2>&1 || { tail -3 $(LOGS)/power_split.log; exit 1; }
+	grep -h "^power split" $(LOGS)/power_split.log
 
 # Each check must refuse a bad input
 backend-negative: $(FLOW)/final.odb
