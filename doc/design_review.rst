@@ -144,3 +144,58 @@ The scripted clock tree and the new place of the core reset synchronizer were re
      - Serious
      - The synchronizer stands at the centre of the box around its loads, and the reset gets a buffer tree of its own with BUFx12f branches.
      - Placed timing of the full run and ``make reset-check``
+
+Scan order and threshold-voltage recovery
+-----------------------------------------
+
+The scan chains in clock-tree order, the split hold repair with HB delay cells, and the threshold-voltage recovery stage were reviewed before the full run by a reviewer who had no part in them and was given the requirements, the plan and the change. The reviewer read the scripts and the stage logs of the development run and timed copies of its repair-stage and recovered databases in sessions of their own, with one corner or both. No finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - Ref.
+     - Finding and failing case
+     - Class
+     - Fix
+     - Covered by
+   * - DR-21
+     - With both corners in one session, ``clk_ctrl`` takes the other corner's latency up to its gate, as the sign-off tool's notes warn. Every hold check between ``clk`` and ``clk_ctrl`` reads 60 to 130 ps too pessimistic in the repair stage and the ECO. The hop into ``u_ctrl_regs/desc[3].word0[25]/SI`` read -94.5 ps before repair and holds by 124.0 ps with the fast corner alone; the AXI inputs' shift-mode hold reads 12.9 ps against 99.5 ps. The repair therefore adds HB cells that no check needs, and the worst setup path of the repair stage carries three of them. The error is always pessimistic.
+     - Minor
+     - Open. Hold is to be repaired in one session a corner, as the scan-crossing report times it. Not taken in this release, since it changes the layout.
+     - The reviewer's one-corner sessions; ``runs/scan_order.rst``
+   * - DR-22
+     - The record quoted "no hop more than 10 ps late" for release 1.1's tree. On this release's tree one hop is 11.3 ps late and 12 are more than 5 ps late.
+     - Minor
+     - The stage prints the latest step, and the record quotes each figure with its tree.
+     - ``scan order`` line of the repair stage
+   * - DR-23
+     - Taps latest first put each chain's latest flop on ``scan_in``, whose input delay counts from the mean arrival, so 11 of the 16 ports missed hold before repair by up to 60.7 ps. The ports have no buffer of their own, and five drive an HB4 directly.
+     - Minor
+     - Open. A port buffer at the stitch, where the walk back stops, would give the hold cells a proper driver.
+     - Sign-off's port and slew checks
+   * - DR-24
+     - The ECO's last hold repair may not break setup, so a hold miss can remain, and the stage only prints it.
+     - Minor
+     - Open in the flow; sign-off's timing judges every mode and corner afterwards.
+     - Sign-off ``slack``
+   * - DR-25
+     - The reorder relied on the stitch to put every scan flop into a chain and never counted them.
+     - Minor
+     - The stage stops unless every scan flop of the block is in a chain.
+     - ``flow/scan_order.tcl``
+   * - DR-26
+     - The recovery did not judge the AXI inputs against the shift modes' input delay, which the ECO adds, nor say why the shift modes need no pass of their own.
+     - Minor
+     - The recovery adds the ECO's second input delay, and the script gives the reason for the shift modes.
+     - Sign-off ``slack`` in every mode on the recovered database
+   * - DR-27
+     - A slew or capacitance violator whose pin did not resolve, a report line that the pattern missed, or a path without a parsed slack was skipped without a word.
+     - Minor
+     - Each of them stops the stage.
+     - ``flow/vt_recover.tcl``
+   * - DR-28
+     - The recovery had run at 4 threads in trials and runs at 8 in the flow, and nothing showed that its swaps are the same.
+     - Minor
+     - Run at 4 threads on the development run's ECO database and compared with the flow's run at 8.
+     - ``runs/vt_recovery.rst``

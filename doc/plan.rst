@@ -403,6 +403,8 @@ The detailed router has no layer range for a net, and it leaves a net's guides w
 
 The timing ECO works on the extracted routed database in two rounds, the second on the extraction of the first's result. Each round fixes slew, then setup and hold. A driver whose net misses its slew limit less the round's margin (20% in the first round, 10% in the second) is first swapped for the SLVT flavour of the same cell. The flavours share their layout, so the net keeps its wires. Only then does ``repair_design`` resize or buffer what is left. It builds its buffer trees on estimated wires, so a net whose routed wire runs far longer than the estimate can keep its miss; each load that the extraction still shows over the round's target therefore moves to a new buffer at the centre of those loads. In legalization only the new and resized cells move, and only their nets are routed again. The window feed is the most congested part of the tile, and there an incremental route ran a changed net at about twice its old length, so a resized driver could miss again on its new wire. In the scripted-tree run, where the legalization moved neighbours too, the ECO rerouted 2,468 nets and left 179 slew misses.
 
+After the ECO, a recovery stage takes back leakage. Every cell off the clock tree moves one flavour slower on the same footprint (SLVT to LVT, LVT to RVT), so every wire stays as routed. Cells then go back where a path needs them: on each path below 2 ps of setup slack at SS in ``func_aged``, the cells that return the most delay for the least leakage, and the driver of every pin that comes within 10 ps of the 100 ps data slew limit or over a capacitance limit, and any cell that takes a hold check at FF below 2 ps, with ``scan_en`` low and high. This repeats until a pass reverts nothing. The clock-tree buffers and the clock gates keep their flavour, so the tree's arrivals do not move. The margin of 2 ps rests on the flow's extraction, which gave the same worst slacks as sign-off's to within 0.1 ps in release 1.1. SLVT cells leak about four times as much as LVT and fifty times as much as RVT at SS, so in release 1.1 the 23% of cells that were SLVT drew 74% of the standard cells' leakage.
+
 Scan
 ----
 

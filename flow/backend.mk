@@ -70,8 +70,18 @@ $(FLOW)/eco.odb: $(FLOW)/eco.sum
 
 eco: $(FLOW)/eco.odb
 
+# Threshold-voltage recovery on the routed database: cells one flavour slower where timing allows
+$(FLOW)/vt_recover.sum: $(FLOW)/eco.odb $(SDC) flow/vt_recover.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
+	$(checksum)
+
+$(FLOW)/vt_recover.odb: $(FLOW)/vt_recover.sum
+	$(STAGE_TIME) $(OPENROAD) flow/vt_recover.tcl > $(LOGS)/vt_recover.log 2>&1 || { tail -20 $(LOGS)/vt_recover.log; exit 1; }
+	grep -h "^vt recovery: [^ps]" $(LOGS)/vt_recover.log
+
+vt_recover: $(FLOW)/vt_recover.odb
+
 # Fill, final database, netlist and GDS
-$(FLOW)/finish.sum: $(FLOW)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl FORCE
+$(FLOW)/finish.sum: $(FLOW)/vt_recover.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.gds &: $(FLOW)/finish.sum

@@ -3,7 +3,7 @@
 source flow/kit.tcl
 set_thread_count 8
 
-read_db build/flow/eco.odb
+read_db build/flow/vt_recover.odb
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each

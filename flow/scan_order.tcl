@@ -71,7 +71,16 @@ foreach flop [concat {*}$chains] {
   dict lappend leaf_arrivals [$leaf getName] $arrival
   dict lappend tap_arrivals $tap $arrival
   set box [$flop getBBox]
-  dict set flop_info [$flop getName] [list [$leaf getName] $tap [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+  dict set flop_info [$flop getName] [list [$leaf getName] $tap [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $arrival]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[scan_master $inst]} {
+    incr scan_flops
+  }
+}
+if {$scan_flops != [dict size $flop_info]} {
+  error "scan order: [dict size $flop_info] of $scan_flops scan flops are in a chain"
 }
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
@@ -101,7 +110,7 @@ foreach flops $chains {
       }
       lappend members $partner
     }
-    lassign [dict get $flop_info $name] leaf tap x y
+    lassign [dict get $flop_info $name] leaf tap x y arrival
     set row [expr {$y / $row_height}]
     lappend units [list [expr {-[dict get $tap_arrivals $tap]}] $tap [expr {-[dict get $leaf_arrivals $leaf]}] $leaf \
       $row [expr {$row % 2 ? -$x : $x}] $members]
@@ -120,6 +129,7 @@ foreach flops $chains {
 set hops 0
 set leaf_steps 0
 set tap_steps 0
+set latest_step -1e9
 foreach order $orders {
   foreach flop $order {
     [$flop findITerm SI] disconnect
@@ -141,6 +151,7 @@ foreach order $orders {
       if {[lindex $info 1] ne [lindex $previous_info 1]} {
         incr tap_steps
       }
+      set latest_step [expr {max($latest_step, [lindex $info 4] - [lindex $previous_info 4])}]
     }
     set previous_info $info
   }
@@ -176,3 +187,4 @@ while 1 {
 puts [format "scan order: %d chains of %d to %d flops, %d hops, %d between leaves, %d between taps, %d repeaters removed" \
   $chain_count [tcl::mathfunc::min {*}[lmap order $orders {llength $order}]] \
   [tcl::mathfunc::max {*}[lmap order $orders {llength $order}]] $hops $leaf_steps $tap_steps $removed]
+puts [format "scan order: a hop's capturing flop is at most %.1f ps later than its launching one (FF, early arrival)" $latest_step]

@@ -26,8 +26,9 @@ for corner in slow fast; do
 done
 
 # An SLVT limit below the design's share
-expect_refusal vt_share "over 1.0%" \
-  DATABASE=$database MAX_SLVT_PERCENT=1 REPORT=$work/vt_share.rpt $openroad scripts/vt_share.tcl
+# The recovery leaves about 1% SLVT, so the limit is a tenth of a percent.
+expect_refusal vt_share "over 0.1%" \
+  DATABASE=$database MAX_SLVT_PERCENT=0.1 REPORT=$work/vt_share.rpt $openroad scripts/vt_share.tcl
 
 # The south edge declared empty, though it holds the AXI and scan pins
 expect_refusal pin_order "is on the south edge" \
