@@ -295,7 +295,7 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      -
      - drc_full.rst
    * - clock skew trials on the ``place.odb`` of the second ``make signoff`` at 8357209
-     - clock tree, baseline and three changes to the scripted tree; skew at FF 32.4 ps, at best 29.1 ps
+     - clock tree, baseline and four changes to the scripted tree; skew at FF 32.4 ps, at best 29.1 ps (one round of tap re-sourcing, taken)
      -
      -
      -
@@ -303,3 +303,39 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      -
      -
      - clock_skew_trials.rst
+   * - power by group (``make power-split``) on the final database of the second ``make signoff`` at 8357209
+     - SS on the record run's workload activity, leakage at SS, TT and FF; 66.652 mW and 3.048 mW of leakage, as sign-off
+     -
+     -
+     -
+     -
+     -
+     - 4,574 hold buffers, not 3,764
+     - power_split.rst
+   * - scan order and hold repair trials, repair stage on this release's ``cts.odb``
+     - repair stage, four trials; 666 hold cells against 4,028 in release 1.1
+     - 11.4 (estimate)
+     - 0.0
+     - 5.1 (FF)
+     -
+     -
+     - 83,021 standard cells
+     - scan_order.rst
+   * - threshold-voltage recovery on a copy of release 1.1's ``eco.odb``
+     - recovery, fill, sign-off timing and power groups; SLVT 23.2% to 1.0%, leakage 3.05 to 1.70 mW
+     - 2.0
+     - 0.0
+     - 11.9 (FF)
+     -
+     -
+     -
+     - vt_recovery.rst
+   * - release 1.2 development run: 90e53d3 and the recovery stage, ``make signoff`` on a working build from the clock tree on
+     - every stage from the clock tree, hand-off, sign-off and the project's own scripts; SIGNOFF FAIL on ``rebuilt`` alone, clock layers 100 of 101
+     - 2.0
+     - 0.0
+     - 5.6 (FF)
+     - 0 congested edges
+     - 0
+     - 83,128 standard cells, 675 hold cells
+     - release_1_2_development.rst

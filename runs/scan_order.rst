@@ -65,9 +65,12 @@ We compared orders on that tree by the early FF arrival at each flop's clock pin
      - 2,666
      - 138.4 mm
 
-We took the third order. It keeps every hop within 8.1 ps of its launching flop's arrival for less wire than ordering by leaf alone, and no lockup latch is needed. With the tree of this release (one round of tap re-sourcing) the stage prints::
+We took the third order. On that tree it keeps every hop within 8.1 ps of its launching flop's arrival for less wire than ordering by leaf alone, and no lockup latch is needed. With the tree of this release (one round of tap re-sourcing) 12 hops are more than 5 ps late and the worst 11.3 ps, which the 16 ps that a hop holds still covers. The stage prints::
 
    scan order: 16 chains of 421 to 422 flops, 6734 hops, 631 between leaves, 197 between taps, 84 repeaters removed
+   scan order: a hop's capturing flop is at most 11.3 ps later than its launching one (FF, early arrival)
+
+The second line was added after the run of this record, and its figure comes from the same script on that run's ``cts.odb``.
 
 Repair stage
 ------------
@@ -120,7 +123,7 @@ Each trial ran ``flow/cts_repair.tcl`` on the same ``cts.odb`` (this release's t
      - 28, 47, and 1 in a last pass
      - 11.4 ps
 
-In r2 the repair, which may break setup there, put HB4 cells (about 120 ps each at SS) on paths with little setup slack and lost 132 ps. At 10 ps it stayed at 11.8 ps. The electrical repair that follows resized some hold cells and took FF hold to -4.2 ps in r2 and r3, so r4 ends with a last hold pass at 5 ps. r4 also repairs the AXI inputs' hold against the shift modes' input delay here, before routing, where release 1.1 did it only in the ECO (546 buffers on 65 endpoints there). The stage ends with 666 hold cells (626 HB4, 10 HB1, 30 BUFx2), setup +11.4 ps at SS and hold +5.1 ps at FF. The electrical repair before it adds 1,402 buffers, against 1,080 in release 1.1. We expect most of the difference on the long tap steps of the chains, but did not count it.
+In r2 the repair, which may break setup there, put HB4 cells (about 120 ps each at SS) on paths with little setup slack and lost 132 ps. At 10 ps it stayed at 11.8 ps. The review of the change found why these paths take hold cells at all. They run between ``clk`` and ``clk_ctrl``, and with both corners in one session ``clk_ctrl`` takes the other corner's latency up to its gate, so their hold checks read 60 to 130 ps too pessimistic in the flow (design review, DR-21). The worst setup path of r3 and r4 (``coef_ack`` to ``rdata_low[2]``, 11.4 ps) carries three HB4 cells on such a path. The setup loss of r2 and much of the hold repair on those paths and on the AXI inputs answer that artefact, not a real miss. The electrical repair that follows resized some hold cells and took FF hold to -4.2 ps in r2 and r3, so r4 ends with a last hold pass at 5 ps. r4 also repairs the AXI inputs' hold against the shift modes' input delay here, before routing, where release 1.1 did it only in the ECO (546 buffers on 65 endpoints there). The stage ends with 666 hold cells (626 HB4, 10 HB1, 30 BUFx2), setup +11.4 ps at SS and hold +5.1 ps at FF. The electrical repair before it adds 1,402 buffers, against 1,080 in release 1.1. We expect most of the difference on the long tap steps of the chains, but did not count it.
 
 What was not checked here
 -------------------------

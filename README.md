@@ -30,7 +30,7 @@ Figures name the commit whose files produced them and the run. Runs are listed i
 | Clock transition at every clock pin, SS and FF | 60 ps | 58.8 ps at SS, 47.5 ps at FF | 8357209, `make signoff` (`make clock-tree`) |
 | Clock skew and insertion delay | 40 ps and 330 ps at SS, 25 ps and 200 ps at FF (tile plan, Clock tree) | 39.7 ps, 223.0 to 314.4 ps (mean 292.0) at SS; **28.6 ps**, 141.2 to 200.0 ps (mean 183.4) at FF; SRAMs 7.9 ps early to 12.2 ps late; no delay buffers | 8357209, `make signoff` (`make clock-tree`) |
 | Clock nets above the leaf level on M5 to M7 | no wire below M5 beyond pin access | met: all 101 nets (33 failed in release 1.0) | 8357209, `make signoff` (`make clock-layers`) |
-| Hold buffers | as few as the skew allows | 3,764 (6,186 in the first full pass), 3,009 of them on scan hops and 755 on functional paths | 8357209, `make signoff` (`make clock-tree`, `make scan-crossings`) |
+| Hold buffers | as few as the skew allows | 4,574 (6,186 in the first full pass), 3,009 of them on scan hops and 1,565 on functional paths; the report of that run counted only the 3,764 at the top of the hierarchy (`runs/scan_order.rst`) | 8357209, `make signoff` (`make clock-tree`, `make scan-crossings`) |
 | Static IR drop at SS | at most 2.5% per rail | 1.91% (12.1 mV, VSS), 1.87% (11.8 mV, VDD) | 8357209, `make signoff` |
 | DRC and LVS | no class of error beyond a stock block's | sign-off: 0 violations on the 68 windows of 10 um that it draws out of 338, the same 68 in the release run; LVS clean. Whole die, own check (`make drc-full`, the flow's deck in every window): no rule beyond a stock block's, with M1.S.4-5 (4 markers at AO31x2 pins) taken as stock by its written reason, and ACTIVE.LUP.1 not run | 8357209, `make signoff`; whole die on the second `make signoff`'s database and on 66660a0's, `runs/drc_full.rst` |
 | Routing | 0 router markers, M1 to M7 for signals | 0 markers, 494 mm of wire | 8357209, `make signoff` |
@@ -54,19 +54,42 @@ Release 1.1 is commit 8357209. Its flow files are those of 66660a0; the commits 
 | 3. Sustained 5x5 tiles in 32 cycles or fewer, both fixed latencies met | 28 cycles; 5 and 5 cycles | met |
 | 4. Hand-off views | abstract, four Liberty models and the pin file rebuilt equal to `handoff/` in the record and the release run; models within 0.00 ps; constraints within 0.1 ps | met |
 
+## Release 1.2, in progress
+
+Release 1.2 takes back the area and power that the first closure spent, with the RTL, the testbench, the outline and every limit unchanged. Three changes make it:
+
+- The scan chains are ordered by the clock tree after it is built: each chain keeps its flops and ports, and runs through its taps and leaves latest first, so a hop never goes to a much later clock (tile plan, section Scan; `runs/scan_order.rst`). The scan inputs get a hold pass of their own at 5 ps, the functional paths one at 10 ps, and the HB delay cells are let in for hold.
+- One round of tap re-sourcing joins the scripted clock tree (`runs/clock_skew_trials.rst`).
+- A recovery stage after the ECO moves every cell off the clock tree one flavour slower wherever timing, slew and capacitance allow (tile plan, section Routing and ECO; `runs/vt_recovery.rst`).
+
+One development run took these through the whole flow: `make signoff` on a working build that kept synthesis and placement of release 1.1 and rebuilt everything from the clock tree on, with the files of 90e53d3 and the recovery stage of the next commit (`runs/release_1_2_development.rst`). It is not the clean-clone run that a release needs. Its record run wrote `runs/signoff.csv`, and its hand-off views are the ones in `handoff/`.
+
+| Figure | Release 1.1 (8357209) | Release 1.2 target | Development run |
+|---|---|---|---|
+| Hold buffers in the final layout | 4,574 (3,009 on scan hops) | at most 1,000, at most 300 on scan hops | **675** (51 on scan hops, 624 functional) |
+| Standard cells in the final layout | 86,777; cell area 10,880.8 um2 | at most 84,000 | **83,128**; 10,646.1 um2 |
+| SLVT share of instances | 23.2% | at most 15% | **1.2%** |
+| Leakage (`leakage_power_mw`) | 3.05 mW | at most 2.1 mW | **1.71 mW** |
+| Power at the workload (`power_mw`) | 66.65 mW | lower, with its split | **63.46 mW**: SRAMs 42.92, combinational 12.89, sequential 4.22, clock network 3.44 |
+| Clock skew at FF (SS) | 28.6 ps (39.7 ps) | at most 25 ps (SS at most 40 ps) | **29.6 ps (40.1 ps), missed** |
+| Setup / hold | +13.6 ps / +6.0 ps | no negative slack | +2.0 ps (func_aged, SS) / +5.6 ps (func_aged, FF) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone (28 passed), since the committed views were release 1.1's; the views are now renewed from this run |
+| Clock layers (exit criterion 2) | 101 of 101 | 101 of 101 | **100 of 101, missed**: `clk_tap_44` has 4.4 um on M3 and M4, which the full detailed route laid after the clock pre-route had cleared it |
+
 ## What is open
 
-Both `make signoff` calls at 8357209 and the release run pass, and `signoff/pending` is empty. Open:
-
-- Clock skew at FF is 28.6 ps against the plan's 25 ps target (at SS 39.7 ps, inside its 40 ps). Three trials at the clock tree stage (`runs/clock_skew_trials.rst`) show what holds it up: the second-level branches carry different wire and load, and sizing branches or taps cannot reach that spread. Moving taps between branches took the FF skew from 32.4 to 29.1 ps on placement estimates at that stage, but has not been through routing or sign-off. Both figures have margin against the sign-off limits that the targets were derived from: port registers sit within 17.2 ps of the mean, against 50 ps. The latest arrival at FF reads 200.0 ps against its 200 ps target.
-- 3,009 of the 3,764 hold buffers sit on scan hops. Reordering the chains by clock gate was not tried.
+- Release 1.2 has not had its `make signoff` from a clean clone, nor the release run and the whole-die DRC on that database.
+- The clock-layer report fails on one net in the development run. The clock pre-route left all 101 nets on M5 to M7, and the full detailed route then moved `clk_tap_44` onto M3 (`runs/release_1_2_development.rst`). Routing that net again on the routed database crashed the router. The planned fix holds the pre-routed nets as special nets during the full detailed route, as each pre-route batch holds the others; it is not written yet.
+- The integration notes' figures are still release 1.1's; they are renewed with the clean-clone run.
+- Clock skew at FF is 29.6 ps in the development run against the plan's 25 ps, and 40.1 ps at SS against 40 ps. Four trials at the clock tree stage (`runs/clock_skew_trials.rst`) found one change that helped on estimates (32.4 to 29.1 ps), one round of tap re-sourcing, which the flow now runs; routed, the tree came out at 29.6 ps. What limits it is the spread of wire and load on the second-level branch nets, which sizing of branches, taps or gates does not reach. The latest FF arrival is 203.5 ps against the plan's 200 ps. Port registers sit within 17.2 ps of the mean in release 1.1, against the 50 ps limit that the targets come from.
+- With both corners in one session, hold checks between `clk` and `clk_ctrl` read 60 to 130 ps too pessimistic in the repair stage and the ECO, so some hold cells answer no real miss (design review, DR-21). Five `scan_in` ports drive an HB4 directly, since the ports have no buffer of their own (DR-23).
 
 Other limits of what was done:
 
-- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, in `--release` as well (its help, section decks). The project's own `make drc-full` runs the flow's KLayout deck on all 338 windows (`runs/drc_full.rst`) and stands in for the rest: it found no rule beyond a stock block's. It does not run ACTIVE.LUP.1, whose 30 um reach exceeds its 1 um halo, so that rule is checked only on sign-off's 68 windows. It accepts M1.S.4-5 (4 markers where the router's V1 via meets an AO31x2 cell's M1 pin) by a written reason: the sign-off command counts that rule among those that stock blocks break. It ran on the database of 66660a0 and on that of the second `make signoff` at 8357209, with the same counts, and is not part of `make signoff`.
-- The clock layers were closed by routing the clock nets above the leaf level first, with M2 to M4 closed to them beyond 0.3 um of their pins (`flow/clock_route.tcl`, `runs/clock_pre_route.rst`). This adds 42 to 50 minutes to the route stage at 14 threads; the third batch spends most of its time on markers against its own obstructions.
+- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, in `--release` as well (its help, section decks). The project's own `make drc-full` runs the flow's KLayout deck on all 338 windows (`runs/drc_full.rst`) and stands in for the rest: it found no rule beyond a stock block's on release 1.1. It does not run ACTIVE.LUP.1, whose 30 um reach exceeds its 1 um halo, so that rule is checked only on sign-off's 68 windows. It accepts M1.S.4-5 (4 markers where the router's V1 via meets an AO31x2 cell's M1 pin) by a written reason: the sign-off command counts that rule among those that stock blocks break. It is not part of `make signoff`, and it has not run on a release 1.2 layout.
+- The clock layers were closed by routing the clock nets above the leaf level first, with M2 to M4 closed to them beyond 0.3 um of their pins (`flow/clock_route.tcl`, `runs/clock_pre_route.rst`). This adds 40 to 50 minutes to the route stage at 14 threads.
 - The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
-- The SRAMs have typical views only, so their timing and power are estimates.
+- The SRAMs have typical views only, so their timing and power are estimates, and their leakage (1.29 mW at SS) is the same at every corner.
 
 ## Building and testing
 
@@ -76,7 +99,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 |---|---|
 | `make synth` | ORFS synthesis at SS |
 | `make floorplan`, `make pdn`, `make global_place`, `make place` | the project's own OpenROAD stages, a database each |
-| `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make finish` | clock tree, repair, routing (the clock nets above the leaf level first), the timing ECO on extracted wires, fill and GDS |
+| `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make vt_recover`, `make finish` | clock tree, repair with the scan chains ordered by the tree, routing (the clock nets above the leaf level first), the timing ECO on extracted wires, threshold-voltage recovery, fill and GDS |
 | `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share, pin order against `handoff/pea_tile.pins.csv`, and hold on the scan hops (`scan-crossings`), on the final database |
 | `make backend-images` | pictures of the routed layout, the congestion map, the clock nets and the clock tree's latencies |
 | `make grade-negative` | the grade set-up refusing every value that would loosen the kit or the grade |
@@ -84,7 +107,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make backend-negative`, `make scan-negative`, `make reset-check` | the project's own checks, each also on a bad input |
 | `make handoff` | GDS, netlist, parasitics, abstract LEF, Liberty models, pin file, per-mode constraints and manifest under `build/handoff/`, with the model check |
 | `make handoff-model-check`, `make handoff-model-negative` | each Liberty model against the tile's own timing, and the same check refusing a shifted model |
-| `make signoff` | the whole flow from a clean checkout and the hand-off, then `signoff run --record` and the project's own scripts |
+| `make signoff` | the whole flow from a clean checkout and the hand-off, then `signoff run --record` and the project's own scripts, the power split included |
+| `make power-split` | after `make signoff`: power by group at SS on the record run's workload activity, and leakage at SS, TT and FF |
 | `make drc-full`, `make drc-full-negative` | after `make signoff`: the flow's KLayout deck on every 10 um window of the final GDS, judged against the rules that the record run counted as stock (about 40 minutes at 14 jobs), and the same check refusing an injected M3 width and a missing record run |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
