@@ -3,7 +3,7 @@
 
 STAGE_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/backend_times.log
 
-.PHONY: cts cts_repair global_route route eco vt_recover finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings power-split backend-negative backend-images drc-full drc-full-negative
+.PHONY: cts cts_repair global_route route eco clock_reroute vt_recover finish backend backend-checks clock-layers clock-tree vt-share pin-order scan-crossings power-split backend-negative backend-images drc-full drc-full-negative
 
 # Clock tree
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
@@ -70,8 +70,23 @@ $(FLOW)/eco.odb: $(FLOW)/eco.sum
 
 eco: $(FLOW)/eco.odb
 
+# Clock nets above the leaf level that the routes moved below the clock layers, routed again alone,
+# and the extraction of the result
+$(FLOW)/clock_reroute.sum: $(FLOW)/eco.odb flow/clock_reroute.tcl flow/extract.tcl flow/wires.tcl flow/via_keepouts.tcl \
+  flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
+	$(checksum)
+
+$(FLOW)/clock_reroute.odb: $(FLOW)/clock_reroute.sum
+	INPUT=$(FLOW)/eco.odb OUTPUT=$@ GUIDES=$(FLOW)/tmp/global_route.guide \
+	  $(STAGE_TIME) $(OPENROAD) flow/clock_reroute.tcl > $(LOGS)/clock_reroute.log 2>&1 || { tail -20 $(LOGS)/clock_reroute.log; exit 1; }
+	grep -h "^clock reroute" $(LOGS)/clock_reroute.log
+	STAGE=clock_reroute $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_clock_reroute.log 2>&1 || \
+	  { tail -20 $(LOGS)/extract_clock_reroute.log; exit 1; }
+
+clock_reroute: $(FLOW)/clock_reroute.odb
+
 # Threshold-voltage recovery on the routed database: cells one flavour slower where timing allows
-$(FLOW)/vt_recover.sum: $(FLOW)/eco.odb $(SDC) flow/vt_recover.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
+$(FLOW)/vt_recover.sum: $(FLOW)/clock_reroute.odb $(SDC) flow/vt_recover.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/vt_recover.odb: $(FLOW)/vt_recover.sum

@@ -1,14 +1,14 @@
-# pea_tile threshold-voltage recovery on the ECO database: slower flavours wherever timing allows
+# pea_tile threshold-voltage recovery on the routed database: slower flavours wherever timing allows
 
 source flow/kit.tcl
 source flow/clock_nets.tcl
 
-read_db build/flow/eco.odb
+read_db build/flow/clock_reroute.odb
 read_two_corners
 set_dont_use $dont_use_cells
 set_estimate_rc
 foreach corner {slow fast} {
-  read_spef -corner $corner build/flow/tmp/eco.spef
+  read_spef -corner $corner build/flow/tmp/clock_reroute.spef
 }
 
 set ::clock_tree_built 1

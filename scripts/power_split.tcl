@@ -4,7 +4,7 @@ source flow/kit.tcl
 source flow/clock_nets.tcl
 
 set database [expr {[info exists env(ODB)] ? $env(ODB) : "build/flow/final.odb"}]
-set spef [expr {[info exists env(SPEF)] ? $env(SPEF) : "build/flow/tmp/eco.spef"}]
+set spef [expr {[info exists env(SPEF)] ? $env(SPEF) : "build/flow/tmp/clock_reroute.spef"}]
 set activity [expr {[info exists env(ACTIVITY)] ? $env(ACTIVITY) : "build/signoff/pea_tile/activity/activity.tcl"}]
 set report_file [expr {[info exists env(REPORT)] ? $env(REPORT) : "build/flow/reports/power_split.rpt"}]
 set limits signoff/pea_tile.limits.toml
