@@ -339,3 +339,12 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 83,128 standard cells, 675 hold cells
      - release_1_2_development.rst
+   * - 165a56a clock reroute trial on the development run's ``eco.odb``
+     - clock reroute stage alone; clock layers 101 of 101, every other wire unchanged
+     -
+     -
+     -
+     -
+     - 0 router markers on the rerouted net
+     -
+     - clock_reroute.rst

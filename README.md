@@ -56,11 +56,12 @@ Release 1.1 is commit 8357209. Its flow files are those of 66660a0; the commits 
 
 ## Release 1.2, in progress
 
-Release 1.2 takes back the area and power that the first closure spent, with the RTL, the testbench, the outline and every limit unchanged. Three changes make it:
+Release 1.2 takes back the area and power that the first closure spent, with the RTL, the testbench, the outline and every limit unchanged. Four changes make it:
 
 - The scan chains are ordered by the clock tree after it is built: each chain keeps its flops and ports, and runs through its taps and leaves latest first, so a hop never goes to a much later clock (tile plan, section Scan; `runs/scan_order.rst`). The scan inputs get a hold pass of their own at 5 ps, the functional paths one at 10 ps, and the HB delay cells are let in for hold.
 - One round of tap re-sourcing joins the scripted clock tree (`runs/clock_skew_trials.rst`).
 - A recovery stage after the ECO moves every cell off the clock tree one flavour slower wherever timing, slew and capacitance allow (tile plan, section Routing and ECO; `runs/vt_recovery.rst`).
+- A clock reroute stage after the ECO routes again, alone, each clock net above the leaf level that a detailed route moved below M5, with every other wire held as it is (tile plan, section Routing and ECO; `runs/clock_reroute.rst`).
 
 One development run took these through the whole flow: `make signoff` on a working build that kept synthesis and placement of release 1.1 and rebuilt everything from the clock tree on, with the files of 90e53d3 and the recovery stage of the next commit (`runs/release_1_2_development.rst`). It is not the clean-clone run that a release needs. Its record run wrote `runs/signoff.csv`, and its hand-off views are the ones in `handoff/`.
 
@@ -99,7 +100,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 |---|---|
 | `make synth` | ORFS synthesis at SS |
 | `make floorplan`, `make pdn`, `make global_place`, `make place` | the project's own OpenROAD stages, a database each |
-| `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make vt_recover`, `make finish` | clock tree, repair with the scan chains ordered by the tree, routing (the clock nets above the leaf level first), the timing ECO on extracted wires, threshold-voltage recovery, fill and GDS |
+| `make cts`, `make cts_repair`, `make global_route`, `make route`, `make eco`, `make clock_reroute`, `make vt_recover`, `make finish` | clock tree, repair with the scan chains ordered by the tree, routing (the clock nets above the leaf level first), the timing ECO on extracted wires, clock nets that the routes moved below M5 routed again alone, threshold-voltage recovery, fill and GDS |
 | `make backend-checks` | clock layers, clock tree at SS and FF, SLVT share, pin order against `handoff/pea_tile.pins.csv`, and hold on the scan hops (`scan-crossings`), on the final database |
 | `make backend-images` | pictures of the routed layout, the congestion map, the clock nets and the clock tree's latencies |
 | `make grade-negative` | the grade set-up refusing every value that would loosen the kit or the grade |
