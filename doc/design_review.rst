@@ -199,3 +199,43 @@ The scan chains in clock-tree order, the split hold repair with HB delay cells, 
      - Minor
      - Run at 4 threads on the development run's ECO database and compared with the flow's run at 8.
      - ``runs/vt_recovery.rst``
+
+Clock reroute
+-------------
+
+The clock reroute stage was reviewed by a reviewer who had no part in it, with the requirements, the plan, the stage and its trial. This happened after the trial and after the release 1.2 run had started with the first version of the stage. The reviewer read the router's sources for how it treats special nets and how it writes its result back, and ran the router's own check on the trial's region with every wire in place: it found the same 5 markers before and after the stage, all on ``drain_clk`` on M3. One finding was serious, though the trial did not trigger it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - Ref.
+     - Finding and failing case
+     - Class
+     - Fix
+     - Covered by
+   * - DR-29
+     - The held wires stood as obstructions of the shapes that the wire path iterator returns, and that iterator skips the router's patches. In the trial's region 2,266 patches of held wires were left out, 65 of them inside the open pin windows and 15 on M5 or M6, where the new wire could short to one or break its spacing. The router's marker count cannot show it, since the router never saw the patch. No patch lay within 88 nm of the new wire of ``clk_tap_44``.
+     - Serious
+     - The patches are read from the wire's own entries and stand as obstructions too, and the router's check on the region, with every wire in place, must not count more violations after the route than before it.
+     - Trial of the revised stage (``runs/clock_reroute.rst``)
+   * - DR-30
+     - A missing router report counted as 0 violations, and the old report was not deleted first.
+     - Minor
+     - Each report is deleted before it is written, and the stage stops if it is missing.
+     - ``flow/clock_reroute.tcl``
+   * - DR-31
+     - The stage checked that the rerouted net has a wire, not that the wire reaches every pin. An open would show only at LVS.
+     - Minor
+     - The stage stops unless the new wire has a point on every pin of its net.
+     - ``flow/clock_reroute.tcl``
+   * - DR-32
+     - Several nets to route shared one region, the box around all of them, and one set of pin windows. Two nets at opposite ends of the die would hold millions of shapes, and nets one level apart could drop into each other's windows, which is why the pre-route splits its batches.
+     - Minor
+     - Each net is routed in a pass of its own, with its own region and windows.
+     - ``flow/clock_reroute.tcl``
+   * - DR-33
+     - The stage does not restore what it removes: the stored pin access points (22,459 before, 342 after, those that the router computed) and the guides (814,172 before, 39 after, all of the rerouted net). No later stage routes or reads either.
+     - Remark
+     - Stated in the run record.
+     - ``runs/clock_reroute.rst``

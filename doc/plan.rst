@@ -401,7 +401,7 @@ The ICGx8DC clock gates carry M2 and V1 inside their CLK and GCLK pins. The rout
 
 The detailed router has no layer range for a net, and it leaves a net's guides wherever a run on M2 to M4 saves it a via stack or lets two branches share a wire. Routed with no other net at all, 29 of the 101 clock nets above the leaf level still ran below M5. The route stage therefore routes these nets first, before any other net, while obstructions close M2 to M4 everywhere but in windows 0.3 um around their own pins, well inside the report's 1 um allowance for pin access. They go in two batches by the parity of their level in the tree, since a buffer's input and output pins lie within a window's reach of each other and their nets are one level apart, and the second batch keeps the first batch's lower wires open. In a trial on the clean rebuild's global route, the two batches left 3 of the 101 nets with 0.1 to 0.2 um below M5, each through an open window of a neighbouring net of its own batch. A third batch therefore routes again, alone, each net that the first two left with wire below M5 beyond pin access, with only its own pins' windows open; in the trial it cleared all three. The obstructions are then removed, and the full detailed route routes every other net around the finished clock wires, which it kept as they were in the two-batch trial.
 
-The full detailed route and the ECO's route may still rip such a net up where a violation lies beside it, and lay it again through M2 to M4: in the release 1.2 development run the full route moved ``clk_tap_44`` onto M3 after the pre-route had cleared it. A clock reroute stage therefore follows the ECO, the last stage that routes. It finds every clock net above the leaf level with wire below M5 beyond pin access, as the clock-layer report counts it, and routes each again alone on the routed database. For that route every other wire is detached from its net, and the net is held as a special net, so that the router neither sees nor moves it; within a region of 3 um around the pins and guides of the nets to route, the detached wires stand as obstructions of their own shapes, so that the new wires keep their spacing to them, and outside it obstructions close M2 to M7. Inside the region M2 to M4 are closed but for windows of 0.3 um around the pins, as in the pre-route. The wires are attached again and every obstruction removed before the database is written, so no other wire changes, and the stage stops if a net stays unrouted, keeps wire below M5 or leaves a router marker. The pin access points that earlier routes stored are removed first: with them, the router crashed while writing its own back. With no such net the database passes unchanged. The recovery and the power split read this stage's database and its extraction.
+The full detailed route and the ECO's route may still rip such a net up where a violation lies beside it, and lay it again through M2 to M4: in the release 1.2 development run the full route moved ``clk_tap_44`` onto M3 after the pre-route had cleared it. A clock reroute stage therefore follows the ECO, the last stage that routes. It finds every clock net above the leaf level with wire below M5 beyond pin access, as the clock-layer report counts it, and routes each again alone on the routed database. Each net is routed in a pass of its own. For that route every other wire is detached from its net, and the net is held as a special net, so that the router neither sees nor moves it. Within a region of 3 um around the net's pins and guides the detached wires stand as obstructions of their own shapes and patches, so that the new wire keeps its spacing to them, and outside it obstructions close M2 to M7. Inside the region M2 to M4 are closed but for windows of 0.3 um around the pins, as in the pre-route. The wires are attached again and every obstruction removed before the next net, so no other wire changes. The stage stops if a net stays unrouted, misses a pin, keeps wire below M5 or leaves a router marker, and the router's own check, run in sessions of their own on the input and the output, may not count more violations in any region afterwards. The pin access points that earlier routes stored are removed first: with them, the router crashed while writing its own back. With no such net the database passes unchanged. The recovery and the power split read this stage's database and its extraction.
 
 The timing ECO works on the extracted routed database in two rounds, the second on the extraction of the first's result. Each round fixes slew, then setup and hold. A driver whose net misses its slew limit less the round's margin (20% in the first round, 10% in the second) is first swapped for the SLVT flavour of the same cell. The flavours share their layout, so the net keeps its wires. Only then does ``repair_design`` resize or buffer what is left. It builds its buffer trees on estimated wires, so a net whose routed wire runs far longer than the estimate can keep its miss; each load that the extraction still shows over the round's target therefore moves to a new buffer at the centre of those loads. In legalization only the new and resized cells move, and only their nets are routed again. The window feed is the most congested part of the tile, and there an incremental route ran a changed net at about twice its old length, so a resized driver could miss again on its new wire. In the scripted-tree run, where the legalization moved neighbours too, the ECO rerouted 2,468 nets and left 179 slew misses.
 

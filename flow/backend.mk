@@ -72,14 +72,24 @@ eco: $(FLOW)/eco.odb
 
 # Clock nets above the leaf level that the routes moved below the clock layers, routed again alone,
 # and the extraction of the result
-$(FLOW)/clock_reroute.sum: $(FLOW)/eco.odb flow/clock_reroute.tcl flow/extract.tcl flow/wires.tcl flow/via_keepouts.tcl \
-  flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
+# The router's violations in each rerouted net's region may not grow (each count in a session of
+# its own).
+REROUTE_REGIONS := $(FLOW)/reports/clock_reroute_regions.txt
+$(FLOW)/clock_reroute.sum: $(FLOW)/eco.odb flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/extract.tcl flow/wires.tcl \
+  flow/via_keepouts.tcl flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/clock_reroute.odb: $(FLOW)/clock_reroute.sum
-	INPUT=$(FLOW)/eco.odb OUTPUT=$@ GUIDES=$(FLOW)/tmp/global_route.guide \
+	@mkdir -p $(FLOW)/reports
+	INPUT=$(FLOW)/eco.odb OUTPUT=$@ GUIDES=$(FLOW)/tmp/global_route.guide REGIONS=$(REROUTE_REGIONS) \
 	  $(STAGE_TIME) $(OPENROAD) flow/clock_reroute.tcl > $(LOGS)/clock_reroute.log 2>&1 || { tail -20 $(LOGS)/clock_reroute.log; exit 1; }
 	grep -h "^clock reroute" $(LOGS)/clock_reroute.log
+	TAG=before DATABASE=$(FLOW)/eco.odb REGIONS=$(REROUTE_REGIONS) $(OPENROAD) flow/clock_reroute_check.tcl \
+	  > $(LOGS)/clock_reroute_before.log 2>&1 || { tail -20 $(LOGS)/clock_reroute_before.log; rm -f $@; exit 1; }
+	grep -h "^clock reroute check" $(LOGS)/clock_reroute_before.log | tee $(FLOW)/reports/clock_reroute_before.txt
+	TAG=after DATABASE=$@ REGIONS=$(REROUTE_REGIONS) BEFORE=$(FLOW)/reports/clock_reroute_before.txt $(OPENROAD) \
+	  flow/clock_reroute_check.tcl > $(LOGS)/clock_reroute_after.log 2>&1 || { tail -20 $(LOGS)/clock_reroute_after.log; rm -f $@; exit 1; }
+	grep -h "^clock reroute check" $(LOGS)/clock_reroute_after.log
 	STAGE=clock_reroute $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_clock_reroute.log 2>&1 || \
 	  { tail -20 $(LOGS)/extract_clock_reroute.log; exit 1; }
 

@@ -160,9 +160,11 @@ foreach order $orders {
 }
 
 # Repeaters left without a load
-# A repeater that drove only scan inputs goes, and then the one before it.
+# A repeater that drove only scan inputs goes, and then the one before it. They go in name order:
+# sorted as database handles, they went in the order of their memory addresses, which changed from
+# run to run, and so did the numbering of every cell and net that the repair made afterwards.
 set removed 0
-set repeaters [lsort -unique $repeaters]
+set repeaters [lmap name [lsort -unique [lmap repeater $repeaters {$repeater getName}]] {$block findInst $name}]
 while 1 {
   set kept {}
   foreach repeater $repeaters {

@@ -34,4 +34,17 @@ The stage held 83,888 nets and detached 83,884 wires. In the region (215.2 to 23
 
 The first attempt crashed the router (signal 11 in ``dbITerm::setAccessPoint``, called by ``drt::io::Writer::updateDbAccessPoints``) after routing the net with 0 markers, as the third pre-route batch had on a copy of the routed database in the previous session. The router reads the pin access points that earlier routes stored, computes those of the changed neighbourhoods again, and writing them back failed. The stage now removes the 22,459 stored access points (and each pin's preferred ones) before it routes, and the router computes all of them anew; the second attempt ended without error.
 
-Not done here: the stage's own stop on a net that stays below M5 was not provoked on a bad input; the clock-layer report that it repeats has its negative test in ``tests/backend/negative.sh``. The duplicates check finds the stage's pin-window strips the same as the pre-route's (``flow/clock_route.tcl``); they are left apart, so that the route stage's inputs do not change.
+The same stage then ran inside ``make`` on that build (``make -o build/flow/cts_repair.odb handoff`` at 165a56a, 158 s) and wrote a byte-identical ``clock_reroute.odb``. Run again on that output, where no net has wire below M5, it wrote the database unchanged (byte-identical) with the line ``none with wire below M5 beyond pin access; database unchanged``.
+
+Revised stage
+-------------
+
+The review of the stage (design review, DR-29 to DR-33) found that the held wires' patches were not among the obstructions: the wire path iterator skips them, and in the trial's region 2,266 patches were left out, though none lay within 88 nm of the new wire. The revised stage reads the patches from each wire's own entries, routes each net in a pass of its own with its own region and windows, stops on a missing router report or on a new wire that misses a pin, and writes the regions to a list. ``flow/clock_reroute_check.tcl`` then counts the router's violations in each region with every wire in place, on the input and on the output, each in a session of its own, and stops if a count grows. The check runs in sessions of its own because in the reroute's session the router reused its own view of the design, in which the held wires were detached: a first try with the check there ran the route at 13 GB for over 10 minutes and was stopped.
+
+On the same ``eco.odb`` (files of the revised stage, 14 router threads) it held 69,099 shapes, 2,859 more than the first version, routed ``clk_tap_44`` with 0 markers and wrote the same wire for it as the first version, with every other wire unchanged (per-net digest). The router's check counted 5 violations in the region before and 5 after, all of them on ``drain_clk`` on M3 and there before the stage. The stage and both checks took 4 min 22 s. Given a count of 0 before, the check stopped with ``1 regions with more violations after the reroute``.
+
+The stage leaves the database without the pin access points that earlier routes stored (22,459 before, 342 after, those that the router computed for the rerouted net) and without the guides of every other net (814,172 before, 39 after). No later stage routes or reads them.
+
+The release 1.2 run used the first version of the stage; the revised one follows it and has not been through a full ``make signoff``.
+
+Not done here: the stage's own stops (a net that stays below M5, a missing router report, a new wire that misses a pin) were not provoked on a bad input, and no input with two or more nets to route or with a block via was tried; the clock-layer report that it repeats has its negative test in ``tests/backend/negative.sh``. The duplicates check finds the stage's pin-window strips the same as the pre-route's (``flow/clock_route.tcl``); they are left apart, so that the route stage's inputs do not change.
