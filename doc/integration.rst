@@ -173,7 +173,7 @@ SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. L
 Figures
 -------
 
-The figures below come from the runs named beside them. The layout figures come from one ``make signoff`` from a clean clone at 66660a0, which rebuilt every stage into an empty build folder, and the release run on its database at c4ed5ea. One ``make signoff`` from a clean clone of release 1.1 (8357209) rebuilt the same database, with the same figures, and passed sign-off in that one call. A second call repeated it line for line, and the release run on the second call's database passed as well.
+The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at abbc472, the release 1.2 run, which rebuilt every stage into an empty build folder. That run's sign-off failed on ``rebuilt`` alone, because its Liberty models differ from the ones committed before it; the models, abstract and pin file now in ``handoff/`` are that run's own. Release 1.1's figures are in the README, section Targets and results.
 
 .. list-table:: Figures of record
    :header-rows: 1
@@ -206,61 +206,56 @@ The figures below come from the runs named beside them. The layout figures come 
      - fixed
    * - F5
      - Insertion delay at SS (``func_aged``, extracted)
-     - 223.0 to 314.4 ps, mean 292.0 ps
-     - ``make clock-tree`` in one ``make signoff`` at 66660a0
+     - 223.8 to 317.0 ps, mean 296.2 ps
+     - ``make clock-tree`` in one ``make signoff`` at abbc472
      - final
    * - F6
      - Insertion delay at FF
-     - 141.2 to 200.0 ps, mean 183.4 ps
-     - ``make clock-tree`` (fast) in one ``make signoff`` at 66660a0
+     - 142.5 to 203.5 ps, mean 185.8 ps
+     - ``make clock-tree`` (fast) in one ``make signoff`` at abbc472
      - final
    * - F7
      - Clock skew at SS
-     - 39.7 ps (28.6 ps at FF)
-     - ``make clock-tree`` in one ``make signoff`` at 66660a0
+     - 39.9 ps (29.5 ps at FF)
+     - ``make clock-tree`` in one ``make signoff`` at abbc472
      - final
    * - F8
      - Port registers from the mean arrival at SS
-     - within 15.5 ps (0 of 360 beyond 50 ps)
-     - ``signoff run`` in one ``make signoff`` at 66660a0
+     - within 17.6 ps (0 of 361 beyond 50 ps)
+     - ``signoff run`` in one ``make signoff`` at abbc472
      - final
    * - F9
      - Worst setup and hold slack
-     - +13.6 ps (``func_aged``, SS), +6.0 ps (``func_aged``, FF)
-     - ``signoff run`` in one ``make signoff`` at 66660a0
+     - +2.0 ps (``func_aged``, SS), +5.8 ps (``func_aged``, FF)
+     - ``signoff run`` in one ``make signoff`` at abbc472
      - final
    * - F10
      - Static drop at SS, worst rail
-     - 1.91% (12.1 mV, VSS)
-     - ``signoff run`` in one ``make signoff`` at 66660a0
+     - 1.90% (12.0 mV, VSS)
+     - ``signoff run`` in one ``make signoff`` at abbc472
      - final
    * - F11
      - Left to the SoC grid and package
-     - 0.59% (3.7 mV), that is 2.5% less F10
+     - 0.60% (3.8 mV), that is 2.5% less F10
      - from F10
      - final
    * - F12
      - Power on the workload
-     - 66.7 mW, 42.9 mW of it in the SRAMs
-     - ``signoff run`` in one ``make signoff`` at 66660a0
+     - 63.5 mW, 42.9 mW of it in the SRAMs
+     - ``signoff run`` in one ``make signoff`` at abbc472
      - final
    * - F13
      - SLVT share
-     - 23.2%
-     - ``make vt-share`` in one ``make signoff`` at 66660a0
+     - 1.2%
+     - ``make vt-share`` in one ``make signoff`` at abbc472
      - final
    * - F14
      - Scan chains
-     - 6,749 flops in 16 chains of 421 or 422
-     - ``make scan-check`` in one ``make signoff`` at 66660a0
+     - 6,750 flops in 16 chains of 421 or 422
+     - ``make scan-check`` in one ``make signoff`` at abbc472
      - final
 
 Open items
 ----------
 
-The release run passes on the database of these figures (README, section Release 1.1), and ``signoff/pending`` is empty. Clock skew at FF is 28.6 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.
-
-The hand-off itself has these gaps:
-
-- No timing model is written for the shift modes, so scan timing at the SoC needs the tile's netlist and parasitics.
-- Each model gives one clock-to-output per arc, the latest at SS and the earliest at FF. Hold at SS and setup at FF across the boundary are therefore judged against the other side of the spread.
+No database of release 1.2 has passed sign-off yet (README, section Release 1.2), so release 1.1's views and figures remain the released ones. Clock skew at FF is 29.5 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.

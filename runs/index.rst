@@ -348,3 +348,12 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0 router markers on the rerouted net
      -
      - clock_reroute.rst
+   * - abbc472 release 1.2 run, one ``make signoff`` from a clean clone
+     - every stage, hand-off, sign-off and the project's own scripts; SIGNOFF FAIL on ``rebuilt`` alone (28 passed), clock layers 101 of 101
+     - 2.0
+     - 0.0
+     - 5.8 (FF)
+     - 0 congested edges
+     - 0
+     - 83,123 standard cells, 675 hold cells
+     - make_signoff_v1_2.rst

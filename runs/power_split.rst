@@ -6,7 +6,7 @@ Sign-off reports the tile's power as one total and four coarse groups. ``scripts
 How it counts
 -------------
 
-The script reads what sign-off's power step reads: the SS libraries, the final database, the flow's SS extraction (``build/flow/tmp/eco.spef``, which holds the same nets, capacitance and resistance as sign-off's extraction of the filled layout) and the per-pin activity of the workload run that the record run wrote (``build/signoff/pea_tile/activity/activity.tcl``). Every figure below is at SS on that activity, unless a column says otherwise. Sign-off adds a fixed allowance for each SRAM (``macro_mw`` of the limits, 14.5 mW for the ten banks), and the script adds it too. Leakage at TT and FF uses the kit's cell views of those corners with the same pin states. The SRAMs have a typical view only, so their power is an estimate and their leakage is the same at every corner.
+The script reads what sign-off's power step reads: the SS libraries, the final database, the flow's SS extraction of the routed database (``build/flow/tmp/eco.spef`` up to the development run, ``build/flow/tmp/clock_reroute.spef`` since the clock reroute, which holds the same nets, capacitance and resistance as sign-off's extraction of the filled layout) and the per-pin activity of the workload run that the record run wrote (``build/signoff/pea_tile/activity/activity.tcl``). Every figure below is at SS on that activity, unless a column says otherwise. Sign-off adds a fixed allowance for each SRAM (``macro_mw`` of the limits, 14.5 mW for the ten banks), and the script adds it too. Leakage at TT and FF uses the kit's cell views of those corners with the same pin states. The SRAMs have a typical view only, so their power is an estimate and their leakage is the same at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,76 @@ Sign-off's record run gave 63.458 mW and 1.708 mW of leakage for the same databa
      - 1,289.0
 
 The standard cells' leakage at SS fell from 1,758.8 to 419.1 uW. The 1,010 cells still in SLVT (1.2%) leak 62.3 uW, the 21,026 LVT cells 253.6 uW and the 61,092 RVT cells 103.3 uW. Internal power fell by 1.8 mW as well, mostly in the logic (7.26 to 5.77 mW). Most of what is left is the SRAMs: 42.9 of 63.5 mW, and 1.29 of 1.71 mW of leakage, both from their typical view and the allowance.
+
+Run at abbc472
+--------------
+
+The one ``make signoff`` from a clean clone at abbc472 (``runs/make_signoff_v1_2.rst``) ran the script on its final database with the clock reroute's extraction and its own record run's activity, in 238 s::
+
+   power split: 63.460 mW at SS on the workload (48.960 from Liberty, 14.500 SRAM allowance), leakage 1.708 mW at SS, 1.333 at TT, 1.315 at FF, SLVT 1.2% of 83123 cells
+
+.. list-table:: Power at SS on the workload, run at abbc472 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Switching
+     - Internal
+     - Leakage
+     - Total
+   * - clock network
+     - 170
+     - 1.332
+     - 0.750
+     - 0.006
+     - 2.088
+   * - clock gates
+     - 364
+     - 0.579
+     - 0.740
+     - 0.031
+     - 1.350
+   * - registers
+     - 6,750
+     - 0.682
+     - 3.499
+     - 0.036
+     - 4.217
+   * - hold, scan hops
+     - 51
+     - 0.003
+     - 0.002
+     - 0.000
+     - 0.004
+   * - hold, functional
+     - 624
+     - 0.012
+     - 0.009
+     - 0.000
+     - 0.022
+   * - SRAMs (Liberty)
+     - 10
+     - 0.194
+     - 26.933
+     - 1.289
+     - 28.416
+   * - combinational
+     - 540,089 (464,925 of them taps and fillers)
+     - 6.745
+     - 5.773
+     - 0.345
+     - 12.863
+   * - SRAM allowance
+     -
+     -
+     -
+     -
+     - 14.500
+   * - total
+     -
+     - 9.547
+     - 37.706
+     - 1.708
+     - 63.460
+
+Every group lies within 0.002 mW of the development run's (its report in that build, read after this run).
