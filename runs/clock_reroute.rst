@@ -47,4 +47,21 @@ The stage leaves the database without the pin access points that earlier routes 
 
 The release 1.2 run used the first version of the stage; the revised one follows it and has not been through a full ``make signoff``.
 
-Not done here: the stage's own stops (a net that stays below M5, a missing router report, a new wire that misses a pin) were not provoked on a bad input, and no input with two or more nets to route or with a block via was tried; the clock-layer report that it repeats has its negative test in ``tests/backend/negative.sh``. The duplicates check finds the stage's pin-window strips the same as the pre-route's (``flow/clock_route.tcl``); they are left apart, so that the route stage's inputs do not change.
+Stops on a bad input
+--------------------
+
+``tests/backend/clock_reroute_negative.sh`` (run by hand, not part of ``make signoff``, since the flow's own ``eco.odb`` may have no net to route) closes M5 to M7 by obstructions over the pins of a net that the input has below M5 and 5 um around them (``tests/backend/close_clock_layers.tcl``), runs the stage on that copy in a folder of its own, and expects it to stop on router markers or on a missed pin without writing a database. Runs on the development build's ``eco.odb`` with its guides, files of the commit that adds the test, 14 router threads while two ``make signoff`` runs shared the host:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - M5 to M7 closed over ``clk_tap_44`` (213.2 to 238.2 um by 31.5 to 52.4 um)
+     - the stage stopped with ``clock reroute: 102 router markers on clk_tap_44`` and wrote no database; test PASS
+   * - The same damage over ``clk_tap_0`` (59.8 to 74.3 um by 24.2 to 46.6 um), far from the net that the stage routes
+     - the stage routed ``clk_tap_44`` cleanly and wrote its database; the test reported ``the check accepted a bad input`` and FAIL, as it must when the stage does not stop
+   * - The reports folder a link to ``/proc``, where no file can be made (scratch run, not scripted)
+     - the router itself stopped with ``ODB-0269 Unable to open ... to write markers``, so the stage's own stop on a missing report was not reached
+
+Not provoked: the stop on a new wire that misses a pin (in the first run the router reached every pin through the pin windows and broke rules instead), the stop on a net that stays below M5, and the stop on a missing report. No input with two or more nets to route or with a block via was tried. The clock-layer report that the stage repeats has its negative test in ``tests/backend/negative.sh``. The duplicates check finds the stage's pin-window strips the same as the pre-route's (``flow/clock_route.tcl``); they are left apart, so that the route stage's inputs do not change.

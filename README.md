@@ -87,7 +87,7 @@ Exit criteria on the run at abbc472: 1. sign-off failed on `rebuilt` alone, ever
 
 - Release 1.2 needs one `make signoff` from a clean clone at 4490510 or later, then a second one that repeats it and passes `rebuilt` against the first one's committed views, then `signoff run --release` and `make drc-full` on that database. The repair stage now repeats exactly; the stages after it repeated byte for byte in release 1.1 and in the trials of the clock reroute and the recovery.
 - Clock skew at FF is 29.5 ps against the plan's 25 ps (at SS it is 39.9 ps, within 40 ps). Four trials at the clock tree stage (`runs/clock_skew_trials.rst`) found one change that helped on estimates (32.4 to 29.1 ps), one round of tap re-sourcing, which the flow now runs; routed, the tree came out at 29.6 ps in the development run and 29.5 ps in the run at abbc472. What limits it is the spread of wire and load on the second-level branch nets, which sizing of branches, taps or gates does not reach. The latest FF arrival is 203.5 ps against the plan's 200 ps. Port registers sit within 17.6 ps of the mean, against the 50 ps limit that the targets come from.
-- The clock reroute's stops on a bad input were not provoked, and it was tried on one net only (`runs/clock_reroute.rst`). Its pin-window strips repeat those of the clock pre-route.
+- Of the clock reroute's own stops, only the one on router markers has been seen on a bad input (`tests/backend/clock_reroute_negative.sh`, run by hand on the development database, since the flow's database may have no net to route); the stops on a missed pin, on a net left below M5 and on a missing router report were not provoked, and the stage was tried on one net only (`runs/clock_reroute.rst`). Its pin-window strips repeat those of the clock pre-route.
 - With both corners in one session, hold checks between `clk` and `clk_ctrl` read 60 to 130 ps too pessimistic in the repair stage and the ECO, so some hold cells answer no real miss (design review, DR-21). Five `scan_in` ports drive an HB4 directly, since the ports have no buffer of their own (DR-23).
 - The integration notes give the figures of the run at abbc472, since no 1.2 database has passed.
 
