@@ -173,7 +173,7 @@ SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. L
 Figures
 -------
 
-The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at abbc472, the release 1.2 run, which rebuilt every stage into an empty build folder. That run's sign-off failed on ``rebuilt`` alone, because its Liberty models differ from the ones committed before it; the models, abstract and pin file now in ``handoff/`` are that run's own. Release 1.1's figures are in the README, section Targets and results.
+The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at f852058, the release 1.2 run, which rebuilt every stage into an empty build folder and ended with SIGNOFF PASS; the models, abstract and pin file in ``handoff/`` equal that run's rebuilt views (its ``rebuilt`` check, 6 of 6). Release 1.1's figures are in the README, section Targets and results.
 
 .. list-table:: Figures of record
    :header-rows: 1
@@ -206,33 +206,33 @@ The figures below come from the runs named beside them. Those of the layout come
      - fixed
    * - F5
      - Insertion delay at SS (``func_aged``, extracted)
-     - 223.8 to 317.0 ps, mean 296.2 ps
-     - ``make clock-tree`` in one ``make signoff`` at abbc472
+     - 223.8 to 316.9 ps, mean 296.2 ps
+     - ``make clock-tree`` in one ``make signoff`` at f852058
      - final
    * - F6
      - Insertion delay at FF
      - 142.5 to 203.5 ps, mean 185.8 ps
-     - ``make clock-tree`` (fast) in one ``make signoff`` at abbc472
+     - ``make clock-tree`` (fast) in one ``make signoff`` at f852058
      - final
    * - F7
      - Clock skew at SS
      - 39.9 ps (29.5 ps at FF)
-     - ``make clock-tree`` in one ``make signoff`` at abbc472
+     - ``make clock-tree`` in one ``make signoff`` at f852058
      - final
    * - F8
      - Port registers from the mean arrival at SS
-     - within 17.6 ps (0 of 361 beyond 50 ps)
-     - ``signoff run`` in one ``make signoff`` at abbc472
+     - within 17.5 ps (0 of 361 beyond 50 ps)
+     - ``signoff run`` in one ``make signoff`` at f852058
      - final
    * - F9
      - Worst setup and hold slack
-     - +2.0 ps (``func_aged``, SS), +5.8 ps (``func_aged``, FF)
-     - ``signoff run`` in one ``make signoff`` at abbc472
+     - +2.1 ps (``func_aged``, SS), +6.1 ps (``func_aged``, FF)
+     - ``signoff run`` in one ``make signoff`` at f852058
      - final
    * - F10
      - Static drop at SS, worst rail
      - 1.90% (12.0 mV, VSS)
-     - ``signoff run`` in one ``make signoff`` at abbc472
+     - ``signoff run`` in one ``make signoff`` at f852058
      - final
    * - F11
      - Left to the SoC grid and package
@@ -242,20 +242,20 @@ The figures below come from the runs named beside them. Those of the layout come
    * - F12
      - Power on the workload
      - 63.5 mW, 42.9 mW of it in the SRAMs
-     - ``signoff run`` in one ``make signoff`` at abbc472
+     - ``signoff run`` in one ``make signoff`` at f852058
      - final
    * - F13
      - SLVT share
      - 1.2%
-     - ``make vt-share`` in one ``make signoff`` at abbc472
+     - ``make vt-share`` in one ``make signoff`` at f852058
      - final
    * - F14
      - Scan chains
      - 6,750 flops in 16 chains of 421 or 422
-     - ``make scan-check`` in one ``make signoff`` at abbc472
+     - ``make scan-check`` in one ``make signoff`` at f852058
      - final
 
 Open items
 ----------
 
-No database of release 1.2 has passed sign-off yet (README, section Release 1.2), so release 1.1's views and figures remain the released ones. Clock skew at FF is 29.5 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.
+Release 1.2's views are those in ``handoff/``, from the run at f852058 (README, section Release 1.2). Clock skew at FF is 29.5 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.

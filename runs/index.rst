@@ -357,3 +357,21 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - 0
      - 83,123 standard cells, 675 hold cells
      - make_signoff_v1_2.rst
+   * - a9e38a0 one ``make signoff`` from a clean clone
+     - every stage, hand-off, sign-off and the project's own scripts; SIGNOFF FAIL on ``rebuilt`` alone (28 passed), views committed as f852058
+     - 2.1
+     - 0.0
+     - 6.1 (FF)
+     - 0 congested edges
+     - 0
+     - 83,117 standard cells, 675 hold cells
+     - make_signoff_v1_2.rst
+   * - f852058 release 1.2, one ``make signoff`` from a clean clone, then ``--release`` and ``make drc-full``
+     - SIGNOFF PASS (29 passed), exit status 0; release SIGNOFF PASS (30 passed); DRC FULL PASS 338 of 338 windows
+     - 2.1
+     - 0.0
+     - 6.1 (FF)
+     - 0 congested edges
+     - 0
+     - 83,117 standard cells, 675 hold cells
+     - make_signoff_v1_2.rst

@@ -1,8 +1,65 @@
 One ``make signoff`` from a clean clone for release 1.2
 =======================================================
 
-The run
--------
+Release 1.2: the run at f852058
+-------------------------------
+
+Commit f852058 was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before it and no file of the clone changed while it ran. It started at 11:26 on 2026-12-22 and ended at 13:12 (106 min) with exit status 0. Its record run ended::
+
+   SIGNOFF PASS pea_tile: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` passed 6 of 6: the abstract, the pin file and the four Liberty models that it rebuilt equal the ones committed at f852058. Those came from the run at a9e38a0 below, and this run built the same final database: ``final.odb`` has the same bytes in both (sha1 72781f6e…); the GDS files differ in bytes only (the writer stamps the date). The stages from the clock tree to the third clock pre-route batch also have the same bytes as those of the earlier development runs, on another machine.
+
+Back-end stage times: clock tree 49 s, repair 153 s, global route 124 s, clock pre-route batches 127, 403 and 282 s, detailed route 792 s, ECO rounds 636 and 560 s, clock reroute 61 s, recovery 232 s, fill and GDS 25 s.
+
+The flow's lines::
+
+   synthesized cells: 74441
+   global route: 0 congested edges after the repair
+   detailed route: 0 violations
+   round 2, after eco: worst setup slack at slow 17.5 ps
+   round 2, after eco: worst hold slack at fast 5.6 ps
+   round 2, after eco: 0 pins over their slew limit
+   clock reroute: clk_tap_44 routed again, on every pin and with 0 router markers
+   clock reroute: all 101 clock nets above the leaf level on M5-M7 beyond pin access
+   clock reroute check (before): clk_tap_44 9 violations in its region
+   clock reroute check (after): clk_tap_44 9 violations in its region
+   vt recovery: SLVT share 24.3% before, 1.2% after
+   vt recovery: leakage at SS 2.910 mW before, 1.670 mW after
+   vt recovery: worst setup at SS 17.5 ps before, 2.1 ps after
+   vt recovery: worst hold at FF 5.6 ps before, 6.1 ps after
+
+The project's own scripts, run by the same ``make signoff`` on the final database, all passed, and each negative test refused its bad input::
+
+   clock layers: 101 nets above the leaf level, all on M5 to M7 beyond pin access, PASS
+   clock tree (slow): insertion delay 223.8 to 316.9 ps, skew 39.9 ps, PASS
+   clock tree (fast): insertion delay 142.5 to 203.5 ps, skew 29.5 ps, PASS
+   vt share: SLVT 1.2% of 83117 cells, at most 28.0%, PASS
+   pin order: 365 signal pins (west 67, east 153, south 145, north 0), as in handoff/pea_tile.pins.csv, PASS
+   scan crossings (func_aged, scan_en high): 6734 hops, 12 between clk and clk_ctrl, worst hold 6.1 ps (66.4 on a crossing), PASS
+   XCHECK PASS: 624 cycles checked, no control output unknown after each reset
+   SCAN PASS
+   SCAN NEGATIVE PASS: the cut chain, the first stage at a chain's end and the stopped clock were found
+   power split: 63.454 mW at SS on the workload (48.954 from Liberty, 14.500 SRAM allowance), leakage 1.708 mW at SS, 1.333 at TT, 1.315 at FF, SLVT 1.2% of 83117 cells
+
+The scan-crossing report counts 675 hold buffers, 51 on scan hops and 624 on functional paths. Worst clock-pin transition 53.1 ps at SS and 43.9 ps at FF; no delay buffer in the tree. Sign-off's figures: static drop 1.90% (12.0 mV, VSS) and 1.85% (VDD); port registers within 17.5 ps of the mean; 501.0 mm of wire. ``runs/signoff.csv`` is this run's record.
+
+Release run and whole-die DRC on that database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same clone and build folder, ``signoff run signoff/pea_tile.toml --release -j 14 --out build/signoff/release`` ran from 14:18 to 14:32 (13 min 29 s) and ended::
+
+   SIGNOFF PASS pea_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Beside it, ``make drc-full`` on the same ``final.gds`` (14:18 to 14:39) ended ``DRC FULL PASS: 338 of 338 windows, no rule beyond a stock block's (1 rule not run)``: 210,515 markers in 18 rules, 17 of them stock by the record run, and M1.S.4-5 (4 markers in 4 windows) accepted by its written reason. ACTIVE.LUP.1 was not run (its 30 um reach exceeds the 1 um halo); it is checked only on sign-off's 68 windows.
+
+The run at a9e38a0
+------------------
+
+One ``make signoff`` from a clean clone at a9e38a0 into a new empty folder ran from 09:50 to 11:37 (107 min) on this machine and ended with exit status 2 and ``SIGNOFF FAIL pea_tile (not signed off): 28 passed; failed: rebuilt``: its Liberty models differ from those then committed, which came from the run at abbc472 below, before the repair stage was made to repeat. Every other check and every own script passed with the figures above, and its ``runs/signoff.csv`` equals the one at f852058. Its hand-off views were committed as f852058 (only ``handoff/`` changed), so that a clean run at that commit could compare its rebuilt views with them.
+
+Earlier run at abbc472
+----------------------
 
 Commit abbc472 was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before or after it and no file of the clone changed while it ran. Its hand-off models were those of the development database with the clock reroute (``runs/clock_reroute.rst``). It started at 02:34 on 2026-12-22 and ended at 06:50 (256 min), with exit status 2 (make's status for the failed recipe, which the sign-off verdict sets). Beside it ran, at lower priority, the development build's sign-off and whole-die DRC, the clock reroute's review and trials, and the repair-stage runs described below.
 
@@ -28,7 +85,7 @@ The flow's lines:
 As in the development run, the full detailed route moved ``clk_tap_44`` below M5 (1.2 um here, 4.4 um there), and the clock reroute routed it again. The router's own check, run afterwards on this run's databases with the revised stage's check script, counted 5 violations in the net's region before the reroute and 5 after, all of them on ``drain_clk`` on M3.
 
 Sign-off
---------
+~~~~~~~~
 
 The record run's last line:
 
@@ -47,14 +104,14 @@ Every check passed but ``rebuilt``, which failed on the four Liberty models (the
            fail handoff/pea_tile_func_ss.lib: 114 entries differ ...
 
 Why the models moved
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The committed models came from the development run, whose repair stage had run on the same ``cts.odb`` (the synthesis, floorplan, placement and clock tree databases of this run are byte-identical to that build's). This run's ``route.odb`` differs from the development run's, and so do the extracted boundary paths: the clock-to-output of ``s_axi_arready`` moved by 6.3 ps and the capacitance given for ``irq`` by 0.27 fF, beyond the 1% or 0.5 ps that the check allows.
 
 The repair stage did not repeat. Three runs on one ``cts.odb`` (the development run's, a rerun in its build and a scratch run) wrote three different databases, with the same cells at the same places but about 40 to 80 of the buffers that ``repair_design`` adds on long wires under other names. Checkpoints after each step of two scratch runs showed the first difference right after the scan order: the databases held the same cells and nets, but not in the same order. ``flow/scan_order.tcl`` removed its unloaded repeaters in the order of ``lsort -unique`` on their database handles, which are memory addresses and change from run to run, so the freed entries were reused in another order, and every later step numbered and visited its cells and nets differently. Release 1.1 had no such step. The repeaters now go in name order, and two runs of the repair stage with that change wrote byte-identical databases (commit 4490510). The layout of a run with it differs from this one, so its models are not this run's either.
 
 The project's own scripts
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The record run wrote ``runs/signoff.csv`` (16 figures). ``make signoff`` then ran the project's own scripts on the final database, and every one passed:
 
@@ -103,11 +160,11 @@ Each negative test refused its bad input. The scan-crossing report counts 675 ho
      - 1.90%
 
 Whole-die DRC
--------------
+~~~~~~~~~~~~~
 
 ``make drc-full`` has not run on this database. On the development database with the clock reroute (the same flow up to the repair stage's numbering), ``scripts/drc_full.py`` with the flow's deck on all 338 windows gave ``DRC FULL PASS: 338 of 338 windows, no rule beyond a stock block's (1 rule not run)``: 210,621 markers in 18 rules, 17 of them stock by that build's record run and M1.S.4-5 (7 markers) accepted by its written reason. It took 128 min at 4 jobs and the lowest priority.
 
 Not run
--------
+~~~~~~~
 
 ``signoff run --release`` was not started, since the record run had failed. The files of this run (hand-off views, manifest and ``runs/signoff.csv``) are committed as the latest results, not as a release.

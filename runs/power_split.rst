@@ -280,3 +280,108 @@ The one ``make signoff`` from a clean clone at abbc472 (``runs/make_signoff_v1_2
      - 63.460
 
 Every group lies within 0.002 mW of the development run's (its report in that build, read after this run).
+
+Release 1.2 run at f852058
+--------------------------
+
+The one ``make signoff`` from a clean clone at f852058 (``runs/make_signoff_v1_2.rst``), whose sign-off passed, ran the script on its final database with the clock reroute's extraction and its own record run's activity (290,678 of 290,678 pins), in 119 s::
+
+   power split: 63.454 mW at SS on the workload (48.954 from Liberty, 14.500 SRAM allowance), leakage 1.708 mW at SS, 1.333 at TT, 1.315 at FF, SLVT 1.2% of 83117 cells
+
+Sign-off's record run gave 63.454 mW for the same database. The run at a9e38a0 before it built the same final database (same ODB bytes) and printed the same line.
+
+.. list-table:: Power at SS on the workload, release 1.1 and release 1.2 run at f852058 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, total
+     - f852058, instances
+     - f852058, switching
+     - f852058, internal
+     - f852058, leakage
+     - f852058, total
+   * - clock network
+     - 2.079
+     - 170
+     - 1.331
+     - 0.750
+     - 0.006
+     - 2.087
+   * - clock gates
+     - 1.355
+     - 364
+     - 0.578
+     - 0.740
+     - 0.031
+     - 1.349
+   * - registers
+     - 4.494
+     - 6,750
+     - 0.682
+     - 3.500
+     - 0.037
+     - 4.219
+   * - hold, scan hops
+     - 0.138 (3,009 cells)
+     - 51
+     - 0.003
+     - 0.002
+     - 0.000
+     - 0.004
+   * - hold, functional
+     - 0.073 (1,565 cells)
+     - 624
+     - 0.012
+     - 0.009
+     - 0.000
+     - 0.022
+   * - SRAMs (Liberty)
+     - 28.418
+     - 10
+     - 0.194
+     - 26.933
+     - 1.289
+     - 28.416
+   * - combinational
+     - 15.596
+     - 540,107 (464,949 of them taps and fillers)
+     - 6.743
+     - 5.769
+     - 0.344
+     - 12.856
+   * - SRAM allowance
+     - 14.500
+     -
+     -
+     -
+     -
+     - 14.500
+   * - total
+     - 66.652
+     -
+     - 9.544
+     - 37.703
+     - 1.708
+     - 63.454
+
+.. list-table:: Leakage by corner, release 1.1 and release 1.2 run at f852058 (uW)
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1
+     - f852058
+     - Of which SRAMs (typical view)
+   * - SS
+     - 3,047.8
+     - 1,707.6
+     - 1,289.0
+   * - TT
+     - 1,547.4
+     - 1,332.7
+     - 1,289.0
+   * - FF
+     - 1,451.2
+     - 1,315.3
+     - 1,289.0
+
+By flavour at SS: 991 SLVT cells (1.2%) leak 60.9 uW, 21,069 LVT cells 254.5 uW and 61,057 RVT cells 103.2 uW.

@@ -2,16 +2,16 @@ name,figure,value
 pea_tile,bench_coef_latency,5
 pea_tile,bench_drain_latency,5
 pea_tile,bench_tile_cycles,28
-pea_tile,cell_area_um2,10645.5
+pea_tile,cell_area_um2,10644.8
 pea_tile,core_area_um2,31931.4
 pea_tile,die_area_um2,33592.3
 pea_tile,excepted_endpoints,2888
 pea_tile,exceptions,7
-pea_tile,hold_slack_ns,0.005838
+pea_tile,hold_slack_ns,0.006115
 pea_tile,max_delays_ns,11
 pea_tile,period_ns,1
-pea_tile,power_mw,63.4603
-pea_tile,setup_slack_ns,0.002003
+pea_tile,power_mw,63.454
+pea_tile,setup_slack_ns,0.002054
 pea_tile,synth_cells,74431
 pea_tile,timed_endpoints,59136
-pea_tile,wire_length_um,500996
+pea_tile,wire_length_um,501048

@@ -12,7 +12,7 @@ The RTL is frozen at commit 99f30e8 (tile plan, section RTL freeze). The only ch
 
 ## Targets and results
 
-Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. Release 1.1 is the current release, and its figures stand here; those of the release 1.2 run are in the section Release 1.2. The figures below come from one `make signoff` from a clean clone of release 1.1 (commit 8357209) into an empty build folder (`runs/make_signoff_v1_1.rst`). The call rebuilt every stage, the hand-off views and their checks, ran `signoff run signoff/pea_tile.toml --record` and then the project's own scripts, and ended with exit status 0 in 225 min 28 s. Its sign-off ended **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included. The release run that followed was cut short when the machine stopped, and its build folder was lost. A second `make signoff` from the same clone into a new empty folder (245 min 39 s, exit status 0) repeated every flow line, sign-off line and line of the project's own scripts, and `signoff run --release` from the same clone on that database then gave **SIGNOFF PASS** too. The first run's database is the one that the `make signoff` at 66660a0 built (`runs/make_signoff_66660a0.rst`): the same ODB and DEF bytes, the same GDS layout, and every figure of the record run the same.
+Figures name the commit whose files produced them and the run. Runs are listed in `runs/index.rst`. Release 1.2 (f852058) is the current release, and its figures are in the section Release 1.2; the table here keeps release 1.1's figures as the previous release. The figures below come from one `make signoff` from a clean clone of release 1.1 (commit 8357209) into an empty build folder (`runs/make_signoff_v1_1.rst`). The call rebuilt every stage, the hand-off views and their checks, ran `signoff run signoff/pea_tile.toml --record` and then the project's own scripts, and ended with exit status 0 in 225 min 28 s. Its sign-off ended **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included. The release run that followed was cut short when the machine stopped, and its build folder was lost. A second `make signoff` from the same clone into a new empty folder (245 min 39 s, exit status 0) repeated every flow line, sign-off line and line of the project's own scripts, and `signoff run --release` from the same clone on that database then gave **SIGNOFF PASS** too. The first run's database is the one that the `make signoff` at 66660a0 built (`runs/make_signoff_66660a0.rst`): the same ODB and DEF bytes, the same GDS layout, and every figure of the record run the same.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -54,46 +54,41 @@ Release 1.1 is commit 8357209. Its flow files are those of 66660a0; the commits 
 | 3. Sustained 5x5 tiles in 32 cycles or fewer, both fixed latencies met | 28 cycles; 5 and 5 cycles | met |
 | 4. Hand-off views | abstract, four Liberty models and the pin file rebuilt equal to `handoff/` in the record and the release run; models within 0.00 ps; constraints within 0.1 ps | met |
 
-## Release 1.2, not yet released
+## Release 1.2
 
-Release 1.2 takes back the area and power that the first closure spent, with the RTL, the testbench, the outline and every limit unchanged. Four changes make it:
+Release 1.2 is commit f852058. It takes back the area and power that the first closure spent, with the RTL, the testbench, the outline and every limit unchanged: scan chains ordered by the clock tree's leaves, one round of tap re-sourcing in the scripted clock tree (`runs/clock_skew_trials.rst`), hold repair with fewer cells, and threshold-voltage recovery on the routed database after the timing ECO (`runs/vt_recovery.rst`).
 
-- The scan chains are ordered by the clock tree after it is built: each chain keeps its flops and ports, and runs through its taps and leaves latest first, so a hop never goes to a much later clock (tile plan, section Scan; `runs/scan_order.rst`). The scan inputs get a hold pass of their own at 5 ps, the functional paths one at 10 ps, and the HB delay cells are let in for hold.
-- One round of tap re-sourcing joins the scripted clock tree (`runs/clock_skew_trials.rst`).
-- A recovery stage after the ECO moves every cell off the clock tree one flavour slower wherever timing, slew and capacitance allow (tile plan, section Routing and ECO; `runs/vt_recovery.rst`).
-- A clock reroute stage after the ECO routes again, alone, each clock net above the leaf level that a detailed route moved below M5, with every other wire held as it is (tile plan, section Routing and ECO; `runs/clock_reroute.rst`).
+One `make signoff` from a clean clone of f852058 beside the locked limits, with `build/` linked to a new empty folder, ended after 106 min with exit status 0 and **SIGNOFF PASS**, 29 passed, `lock` and `rebuilt` included. `signoff run signoff/pea_tile.toml --release -j 14` from the same clone then judged the same database: **SIGNOFF PASS**, 30 passed, `record` included (13 min 29 s). `make drc-full` on its GDS: DRC FULL PASS on 338 of 338 windows, with M1.S.4-5 (4 markers) accepted by its written reason and ACTIVE.LUP.1 not run (`runs/make_signoff_v1_2.rst`). The hand-off views in `handoff/` were built by a clean run at a9e38a0, whose final database has the same bytes as f852058's; that run failed `rebuilt` against the views committed before it, and its views were committed as f852058. The commits after f852058 add records and documents only. Every figure below comes from the run at f852058.
 
-One `make signoff` from a clean clone of abbc472 into an empty build folder ended after 256 min with a failing exit status and **SIGNOFF FAIL** on `rebuilt` alone (28 passed): its four Liberty models differ from the committed ones, which came from the development run (`runs/make_signoff_v1_2.rst`). The flow did not repeat that run, because the repair stage removed its unloaded scan repeaters in the order of their memory addresses, and every cell and net made after that was numbered differently. The cause is fixed in 4490510 (two runs of the repair stage are now byte-identical), and the clock reroute was revised after its review (design review, DR-29 to DR-33) in the same commit. Neither has been through a full run. The hand-off views, the manifest and `runs/signoff.csv` in the repository are this run's. So release 1.2 is not out: the current release is still 1.1, and every other figure below comes from the run at abbc472.
-
-| Figure | Release 1.1 (8357209) | Release 1.2 target | Run at abbc472 |
+| Figure | Release 1.1 (8357209) | Release 1.2 target | Release 1.2 (f852058, `make signoff`) |
 |---|---|---|---|
 | Hold buffers in the final layout | 4,574 (3,009 on scan hops, 1,565 functional) | at most 1,000, at most 300 on scan hops | **675** (51 on scan hops, 624 functional), met |
-| Standard cells in the final layout | 86,777; cell area 10,880.8 um2 | at most 84,000 | **83,123**; 10,645.5 um2, met |
+| Standard cells in the final layout | 86,777; cell area 10,880.8 um2 | at most 84,000 | **83,117**; 10,644.8 um2, met |
 | SLVT share of instances | 23.2% | at most 15% | **1.2%**, met |
 | Leakage (`leakage_power_mw`) | 3.05 mW | at most 2.1 mW | **1.71 mW**, met |
-| Power at the workload (`power_mw`) | 66.65 mW | lower, with its split | **63.46 mW**, met: SRAMs 42.92, combinational 12.89, sequential 4.22, clock network 3.44 (split by group in `runs/power_split.rst`) |
-| Clock skew at FF (SS) | 28.6 ps (39.7 ps) | at most 25 ps (SS at most 40 ps) | **29.5 ps, missed** (39.9 ps at SS, met); insertion 142.5 to 203.5 ps at FF, 223.8 to 317.0 ps at SS |
-| Setup / hold | +13.6 ps / +6.0 ps | no negative slack | +2.0 ps (`func_aged`, SS) / +5.8 ps (`func_aged`, FF) |
-| Slew, data and clock | 87.3 ps; 58.8 ps at SS | 100 ps; 60 ps | 90.0 ps at SS; clock pins 53.1 ps at SS, 43.9 ps at FF |
-| Port registers from the mean arrival | 15.5 ps (`clk`, SS) | 50 ps | 17.6 ps (`clk`, `func_aged`, SS) |
-| Static IR drop at SS | 1.91% | at most 2.5% | 1.90% (12.0 mV) |
+| Power at the workload (`power_mw`) | 66.65 mW | lower, with its split | **63.45 mW**, met: SRAMs 42.92, combinational 12.88, sequential 4.22, clock network 3.44 (split by group in `runs/power_split.rst`) |
+| Clock skew at FF (SS) | 28.6 ps (39.7 ps) | at most 25 ps (SS at most 40 ps) | **29.5 ps, missed** (39.9 ps at SS, met); insertion 142.5 to 203.5 ps at FF, 223.8 to 316.9 ps at SS |
+| Setup / hold | +13.6 ps / +6.0 ps | no negative slack | +2.1 ps (`func_aged`, SS) / +6.1 ps (`func_aged`, FF) |
+| Slew, data and clock | 87.3 ps; 58.8 ps at SS | 100 ps; 60 ps | 0 pins over in any mode and corner (`electrical`, 25 of 25); clock pins 53.1 ps at SS, 43.9 ps at FF |
+| Port registers from the mean arrival | 15.5 ps (`clk`, SS) | 50 ps | 17.5 ps |
+| Static IR drop at SS | 1.91% | at most 2.5% | 1.90% (12.0 mV, VSS) |
 | Clock layers (exit criterion 2) | 101 of 101 | 101 of 101 | **101 of 101**, met (`clk_tap_44` routed again by the clock reroute) |
-| Routing and DRC | 0 markers; sign-off DRC clean | the same | 0 router markers, 501.0 mm of wire; sign-off DRC 0 violations on its 68 windows |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF FAIL** on `rebuilt` alone (28 passed) |
+| Routing and DRC | 0 markers; sign-off DRC clean | the same | 0 router markers, 501.0 mm of wire; sign-off DRC passed on its 68 windows; whole die DRC FULL PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** in `make signoff` (29 passed) and in `--release` (30 passed) |
 
-Exit criteria on the run at abbc472: 1. sign-off failed on `rebuilt` alone, every timing, slew and hold check passed; 2. clock layers 101 of 101 on the final database; 3. 28 cycles for a 5x5 tile, fixed latencies 5 and 5; 4. hand-off views rebuilt equal in abstract and pin file, not in the models. `signoff run --release` and `make drc-full` have not run on this database. On the development database with the clock reroute, the whole-die DRC passed (`runs/make_signoff_v1_2.rst`).
+Exit criteria on the run at f852058: 1. SIGNOFF PASS, every timing, slew and hold check at both corners, fresh and aged; 2. clock layers 101 of 101 on the final database; 3. 28 cycles for a 5x5 tile, fixed latencies 5 and 5; 4. abstract, four Liberty models and pin file rebuilt equal to `handoff/`, every model within 0.00 ps of the tile. All four met on the one run. The earlier run at abbc472 failed `rebuilt` alone; its record stays in `runs/make_signoff_v1_2.rst`.
 
 ## What is open
 
-- Release 1.2 needs one `make signoff` from a clean clone at 4490510 or later, then a second one that repeats it and passes `rebuilt` against the first one's committed views, then `signoff run --release` and `make drc-full` on that database. The repair stage now repeats exactly; the stages after it repeated byte for byte in release 1.1 and in the trials of the clock reroute and the recovery.
-- Clock skew at FF is 29.5 ps against the plan's 25 ps (at SS it is 39.9 ps, within 40 ps). Four trials at the clock tree stage (`runs/clock_skew_trials.rst`) found one change that helped on estimates (32.4 to 29.1 ps), one round of tap re-sourcing, which the flow now runs; routed, the tree came out at 29.6 ps in the development run and 29.5 ps in the run at abbc472. What limits it is the spread of wire and load on the second-level branch nets, which sizing of branches, taps or gates does not reach. The latest FF arrival is 203.5 ps against the plan's 200 ps. Port registers sit within 17.6 ps of the mean, against the 50 ps limit that the targets come from.
+- Release 1.2 is signed off at f852058, but its FF clock skew target is missed (next item).
+- Clock skew at FF is 29.5 ps against the plan's 25 ps (at SS it is 39.9 ps, within 40 ps). Four trials at the clock tree stage (`runs/clock_skew_trials.rst`) found one change that helped on estimates (32.4 to 29.1 ps), one round of tap re-sourcing, which the flow now runs; routed, the tree came out at 29.6 ps in the development run and 29.5 ps in the runs at abbc472 and f852058. What limits it is the spread of wire and load on the second-level branch nets, which sizing of branches, taps or gates does not reach. The latest FF arrival is 203.5 ps against the plan's 200 ps. Port registers sit within 17.5 ps of the mean, against the 50 ps limit that the targets come from.
 - Of the clock reroute's own stops, only the one on router markers has been seen on a bad input (`tests/backend/clock_reroute_negative.sh`, run by hand on the development database, since the flow's database may have no net to route); the stops on a missed pin, on a net left below M5 and on a missing router report were not provoked, and the stage was tried on one net only (`runs/clock_reroute.rst`). Its pin-window strips repeat those of the clock pre-route.
 - With both corners in one session, hold checks between `clk` and `clk_ctrl` read 60 to 130 ps too pessimistic in the repair stage and the ECO, so some hold cells answer no real miss (design review, DR-21). Five `scan_in` ports drive an HB4 directly, since the ports have no buffer of their own (DR-23).
-- The integration notes give the figures of the run at abbc472, since no 1.2 database has passed.
+- The whole-die DRC and `--release` ran on f852058's database in the same session as its `make signoff`; a second clean-clone `make signoff` at f852058 was not run, so that this release rests on one clean run (its final database has the same bytes as the run at a9e38a0's).
 
 Other limits of what was done:
 
-- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, in `--release` as well (its help, section decks). The project's own `make drc-full` runs the flow's KLayout deck on all 338 windows (`runs/drc_full.rst`) and stands in for the rest: it found no rule beyond a stock block's on release 1.1 and on the 1.2 development database. It does not run ACTIVE.LUP.1, whose 30 um reach exceeds its 1 um halo, so that rule is checked only on sign-off's 68 windows. It accepts M1.S.4-5 (4 markers in release 1.1, 7 on the development database, where the router's V1 via meets an AO31x2 cell's M1 pin) by a written reason: the sign-off command counts that rule among those that stock blocks break. It is not part of `make signoff`.
+- The sign-off command checks DRC on a fifth of the die's 10 um windows, 68 of 338, drawn by a seed, in `--release` as well (its help, section decks). The project's own `make drc-full` runs the flow's KLayout deck on all 338 windows (`runs/drc_full.rst`) and stands in for the rest: it found no rule beyond a stock block's on release 1.1, on the 1.2 development database and on release 1.2's database (f852058). It does not run ACTIVE.LUP.1, whose 30 um reach exceeds its 1 um halo, so that rule is checked only on sign-off's 68 windows. It accepts M1.S.4-5 (4 markers in release 1.1, 7 on the development database, where the router's V1 via meets an AO31x2 cell's M1 pin) by a written reason: the sign-off command counts that rule among those that stock blocks break. It is not part of `make signoff`.
 - The clock layers were closed by routing the clock nets above the leaf level first, with M2 to M4 closed to them beyond 0.3 um of their pins (`flow/clock_route.tcl`, `runs/clock_pre_route.rst`), and by routing again after the ECO any that the later routes moved (`flow/clock_reroute.tcl`). The pre-route adds 40 to 50 minutes to the route stage at 14 threads.
 - The synthesis warnings that the freeze entry cites come from Yosys's own check after `read_slang`; the ORFS flow's reader never printed them.
 - The SRAMs have typical views only, so their timing and power are estimates, and their leakage (1.29 mW at SS) is the same at every corner.
