@@ -96,6 +96,10 @@ ci: export PLACE_TIMING_DRIVEN := 0
 ci:
 	python3 model/test_model.py
 	signoff run signoff/pea_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco1-sources
+	python3 build/eco1/src/model/test_model.py
+	signoff run signoff/pea_tile_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
+	bash eco/eco1/bench_on_release.sh
 	$(MAKE) reset-check
 	$(MAKE) global_place
 	$(MAKE) early
@@ -122,15 +126,19 @@ place-image: $(FLOW)/place.odb
 include flow/backend.mk
 include flow/grade.mk
 include flow/handoff.mk
+include eco/eco1/eco1.mk
 
 # Sign-off: every level from a clean checkout to GDS, the command, then the project's own scripts
 # The project's own scripts run even when the command finds a miss; the target fails if either does.
+# Release 1.2 first, then the release 1.3 ECO on its database.
 signoff: $(FLOW)/final.gds
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/pea_tile.toml --record --out build/signoff/pea_tile > build/signoff/pea_tile.log 2>&1 || status=1; \
 	tail -n 1 build/signoff/pea_tile.log; \
 	$(MAKE) -k backend-checks backend-negative reset-check scan-check scan-negative power-split || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status
 
 clean:

@@ -138,16 +138,72 @@ A descriptor runs one kernel of ``KW`` by ``KH`` coefficients (1 to 16 each) ove
 
 where ``P`` is the unsigned 8-bit strip pixel (columns wrap modulo 512 and rows modulo 32), and ``C(i, j)`` is coefficient ``(coef_base + i * KW + j) mod 1024``. A MAC coefficient is a signed 8-bit value. A SAD coefficient is an unsigned 8-bit reference pixel. ``S`` is a signed 24-bit sum, which never overflows for kernels up to 16 x 16.
 
-The drain normalizes each sum by an arithmetic right shift of ``shift`` bits (0 to 31, rounding toward minus infinity) and saturates the result to a signed 16-bit value (-32768 to 32767).
-
 When ``mask_en`` is set, element ``(r, c)`` is masked if the ROI bit of strip pixel ``(x + c + anchor_x, y + r + anchor_y)`` is 0. The anchor must lie inside the kernel (``anchor_x < KW``, ``anchor_y < KH``). With ``mask_en`` clear, no element is masked.
+
+Normalization
+~~~~~~~~~~~~~
+
+The drain normalizes each sum ``S`` by the descriptor's ``shift`` (0 to 31) and saturates the result to a signed 16-bit value (-32768 to 32767). The match tree normalizes the winner's sum for ``match_sum`` in the same way. The rounding depends on the release:
+
+.. code-block:: text
+
+   release 1.2 and earlier:  y = sat16(floor(S / 2^shift))
+   release 1.3:              y = sat16(floor(S / 2^shift + 1/2))
+
+where ``sat16`` is that saturation. Up to release 1.2 the normalizer is an arithmetic right shift, which rounds toward minus infinity. Release 1.3 rounds to the nearest integer, and a quotient that lies exactly halfway between two integers goes up, toward plus infinity (-1/2 gives 0 and -3/2 gives -1). In both releases the value is rounded first and saturated afterwards. The two rules agree at shift 0. From shift 24 on, release 1.3 gives 0 for every sum, where release 1.2 gives -1 for every negative sum.
+
+A kernel's sum lies between -8,355,840 and 8,290,560 (256 products of pixel 255 with coefficient -128 or 127), so the rows below with the 24-bit limits -8388608 and 8388607 describe the normalizer but cannot occur at the ports.
+
+.. csv-table:: Normalized values in each release
+   :header: "``S``", "``shift``", "Release 1.2", "Release 1.3"
+   :widths: 30 14 28 28
+
+   1000, 0, 1000, 1000
+   32768, 0, 32767, 32767
+   -32769, 0, -32768, -32768
+   8388607, 0, 32767, 32767
+   1, 1, 0, 1
+   3, 1, 1, 2
+   -1, 1, -1, 0
+   -3, 1, -2, -1
+   127, 8, 0, 0
+   128, 8, 0, 1
+   255, 8, 0, 1
+   384, 8, 1, 2
+   -127, 8, -1, 0
+   -128, 8, -1, 0
+   -129, 8, -1, -1
+   -384, 8, -2, -1
+   65533, 1, 32766, 32767
+   65535, 1, 32767, 32767
+   -65535, 1, -32768, -32767
+   -65537, 1, -32768, -32768
+   -65538, 1, -32768, -32768
+   -8388608, 0, -32768, -32768
+   -8388608, 1, -32768, -32768
+   -8388608, 8, -32768, -32768
+   -8388481, 8, -32768, -32768
+   -8388480, 8, -32768, -32767
+   -8388608, 9, -16384, -16384
+   -8388608, 16, -128, -128
+   4194303, 23, 0, 0
+   4194304, 23, 0, 1
+   8388607, 23, 0, 1
+   -8388608, 23, -1, -1
+   8388607, 24, 0, 0
+   -8388608, 24, -1, 0
+   8388607, 31, 0, 0
+   -8388608, 31, -1, 0
+   -1, 31, -1, 0
+
+Note that at shift 1 the sum 65535 rounds to 32768 and then saturates to 32767, while -65537 rounds to -32768 and needs no saturation. At shift 8, -8388481 is the largest sum that gives -32768 in release 1.3.
 
 Result beats
 ~~~~~~~~~~~~
 
 Every tile gives exactly ``COLUMNS`` result beats on consecutive cycles and one match beat. Beat ``k`` (0 to ``COLUMNS - 1``) carries column ``COLUMNS - 1 - k``, so the east column leaves first, and row ``r`` of that column in ``res_data[16r+15:16r]``. A masked element is sent as zero. Tiles leave in the order in which they are computed: tile by tile along a band, band by band, descriptor by descriptor.
 
-The match beat carries the unmasked element with the smallest sum ``S`` (compared as signed 24-bit values before normalization). Ties go to the lower element index. ``match_sum`` is the winner's normalized value and ``match_pos`` its index. If every element of the tile is masked, the beat has ``match_none`` high and ``match_sum`` and ``match_pos`` zero. Match beats are sent in both modes.
+The match beat carries the unmasked element with the smallest sum ``S`` (compared as signed 24-bit values before normalization). Ties go to the lower element index. ``match_sum`` is the winner's sum normalized as in `Normalization`_, and ``match_pos`` is its index. If every element of the tile is masked, the beat has ``match_none`` high and ``match_sum`` and ``match_pos`` zero. Match beats are sent in both modes.
 
 Latency
 ~~~~~~~

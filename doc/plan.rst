@@ -434,3 +434,22 @@ The RTL is frozen at commit 99f30e8, which made the control-clock divider run fr
      - Checked by Yosys straight after elaboration with its SystemVerilog reader (``read_slang``, ``proc``, ``check``), the frozen RTL gave 109 "multiple conflicting drivers" warnings, 32 on ``bank`` and 77 on the static locals of ``normalize``, which all eight normalizers call. ``make synth`` printed none. Its Verilog reader does not give these variables several drivers, and with the ORFS ``slang`` option the unused variables are removed before the synthesis script's own check.
 
 The change leaves the logic as it was. ``scripts/rtl_equiv.sh 99f30e8 pea_window_feed`` and the same for ``pea_drain`` prove each module equal to the frozen one with Yosys's equivalence passes, at ``COLUMNS = 6`` and 8, and a mutant of either module fails the script. ``make synth`` gives 74,441 cells before and after, with netlists that differ only in source line attributes, and the check after ``read_slang`` gives no warning on the new RTL. The design, bench, coverage and mutant checks of sign-off pass on it.
+
+Changes after a release
+-----------------------
+
+Once a release is signed off, a change to its function is made as an ECO on the release's final database rather than by running the flow again. The new release then keeps the old one's floorplan, placement, clock tree and nearly all of its routing, and only the changed logic has to be closed. The release's RTL, testbench, model, test cases and flow scripts stay exactly as they are, so ``make`` still rebuilds its database. Every change to the RTL or the tests is a patch in the ECO's own folder (``eco/eco1/`` for the first), and ``make`` applies it to a copy in the ECO's build folder (``build/eco1/``). The patches never touch ``rtl/``, so the table of RTL changes above does not list them.
+
+``make`` runs the ECO after the release's final database. Each of its steps saves a database:
+
+#. The patched RTL is synthesized with the release's synthesis settings.
+#. Only the logic that differs is taken into the release's netlist, that is the fan-in of the registers whose next state has changed. Gates of the release that compute the same function are reused, the cells that no longer drive anything are removed, and every other cell stays as it was.
+#. The new cells are legalized into free sites near their loads, with every cell of the start database locked.
+#. The nets whose pins have changed are routed incrementally.
+#. Timing is repaired on the touched paths by sizing and threshold-voltage flavour.
+#. A clock net above the leaf level that these routes moved below M5 is routed again alone by the clock reroute stage (section Routing and ECO).
+#. The database is filled and written as GDS.
+
+Each ECO has its own sign-off configuration (``signoff/pea_tile_eco1.toml`` for the first), with the same locked limits. Its ``[frozen]`` table names the release's final database as the start and keeps the ports, pins, pin order, outline, clock tree and placement. Every start cell that the ECO removes is listed there as an exception, with its reason. The ECO's own targets are that no start cell moves and that at most 2,500 cells are added. The new release's hand-off views come from the ECO's database, except the abstract LEF and the pin file, which stay those of the start release because the outline and pins are kept.
+
+The first ECO makes release 1.3 from release 1.2 (f852058). It changes the eight drain normalizers and the match tree's normalizer from rounding toward minus infinity to rounding to nearest with halves up (tile interface, section Normalization). The release 1.2 floor and its mask stay as they are, and a small adder (``pea_round_up``) adds one to the masked floor when the last bit that the shift drops is set, unless the floor saturated or stands at the positive limit. Because the masked floor is release 1.2's next state of each result register, the ECO keeps those gates and adds only the step and its condition. No latency or rate changes, and no register is added.

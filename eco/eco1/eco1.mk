@@ -1,0 +1,148 @@
+# Release 1.3: the rounding ECO on release 1.2's final database, built under build/eco1/.
+# Included from the Makefile. The patched sources are copies; release 1.2's files stay as they are.
+
+ECO1 := build/eco1
+ECO1_FLOW := $(ECO1)/flow
+ECO1_LOGS := $(ECO1_FLOW)/logs
+ECO1_TIME = /usr/bin/time -f "$(@F) %e s" -a -o $(ECO1_LOGS)/eco1_times.log
+ECO1_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavour,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)))
+
+.PHONY: eco1 eco1-sources eco1-synth eco1-signoff
+
+# Patched copies of the RTL, bench, model and cases
+$(ECO1)/sources.sum: eco/eco1/sources.sh eco/eco1/rtl.patch eco/eco1/tests.patch $(RTL) tb/pea_tile_tb.sv \
+  $(wildcard model/*.py) FORCE
+	$(checksum)
+
+$(ECO1)/src/done: $(ECO1)/sources.sum
+	bash eco/eco1/sources.sh > $(ECO1)/sources.log 2>&1 || { tail -20 $(ECO1)/sources.log; exit 1; }
+	touch $@
+
+eco1-sources: $(ECO1)/src/done
+
+# Synthesis of the patched RTL with release 1.2's settings
+$(ECO1)/synth.sum: $(ECO1)/sources.sum flow/config.mk FORCE
+	$(checksum)
+
+$(ECO1)/synth/1_synth.v: $(ECO1)/synth.sum $(ECO1)/src/done
+	@mkdir -p $(@D)
+	rm -rf $(ECO1)/orfs
+	$(ORFS) WORK_HOME=$(ECO1)/orfs VERILOG_FILES="$$(ls $(ECO1)/src/rtl/*.v | sort | tr '\n' ' ')" synth \
+	  > $(ECO1)/synth/synth.log 2>&1 || { tail -20 $(ECO1)/synth/synth.log; exit 1; }
+	cp $(ECO1)/orfs/results/asap7/pea_tile/base/1_2_yosys.v $@
+
+eco1-synth: $(ECO1)/synth/1_synth.v
+
+# The logic that the change needs, cut from the new netlist
+$(ECO1_FLOW)/cone.sum: $(ECO1)/synth/1_synth.v $(FLOW)/results/1_synth.v $(FLOW)/final.odb eco/eco1/cone_patch.py \
+  eco/eco1/nets.tcl FORCE
+	$(checksum)
+
+$(ECO1_FLOW)/cone_patch.txt: $(ECO1_FLOW)/cone.sum
+	@mkdir -p $(ECO1_LOGS)
+	$(OPENROAD) eco/eco1/nets.tcl > $(ECO1_LOGS)/nets.log 2>&1 || { tail -20 $(ECO1_LOGS)/nets.log; exit 1; }
+	python3 eco/eco1/cone_patch.py --new $(ECO1)/synth/1_synth.v --old $(FLOW)/results/1_synth.v \
+	  --nets $(ECO1_FLOW)/start_nets.txt --liberty $(ECO1_LIBERTY) --output $@ | tee $(ECO1_LOGS)/cone_patch.log
+
+# Insertion, legalization and routing of the changed nets
+$(ECO1_FLOW)/insert.sum: $(ECO1_FLOW)/cone_patch.txt $(FLOW)/final.odb eco/eco1/insert.tcl flow/kit.tcl \
+  flow/via_keepouts.tcl FORCE
+	$(checksum)
+
+$(ECO1_FLOW)/route.odb: $(ECO1_FLOW)/insert.sum
+	@mkdir -p $(ECO1_FLOW)/reports $(ECO1_FLOW)/tmp
+	$(ECO1_TIME) $(OPENROAD) eco/eco1/insert.tcl > $(ECO1_LOGS)/insert.log 2>&1 || { tail -20 $(ECO1_LOGS)/insert.log; exit 1; }
+	grep -h "^ECO insert\|^ECO route" $(ECO1_LOGS)/insert.log
+
+# Timing repair in two rounds, each on the extraction of its input
+$(ECO1_FLOW)/repair.sum: $(ECO1_FLOW)/route.odb $(SDC) eco/eco1/repair.tcl flow/kit.tcl flow/clock_nets.tcl \
+  flow/via_keepouts.tcl FORCE
+	$(checksum)
+
+$(ECO1_FLOW)/repair.odb: $(ECO1_FLOW)/repair.sum
+	for round in 1 2; do \
+	  ROUND=$$round $(ECO1_TIME) $(OPENROAD) eco/eco1/repair.tcl > $(ECO1_LOGS)/repair_$$round.log 2>&1 || \
+	    { tail -20 $(ECO1_LOGS)/repair_$$round.log; exit 1; }; \
+	  grep -h "^ECO repair" $(ECO1_LOGS)/repair_$$round.log; \
+	done
+
+# Clock nets that the routes moved below the clock layers, routed again alone by the flow's own
+# procedure. It writes its reports under build/flow/, so it runs from a folder whose build/flow is
+# the ECO's, which keeps release 1.2's reports as they are.
+ECO1_ROOT := $(ECO1)/root
+ECO1_REGIONS := $(CURDIR)/$(ECO1_FLOW)/reports/clock_reroute_regions.txt
+
+$(ECO1_FLOW)/clock_reroute.sum: $(ECO1_FLOW)/repair.odb flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/wires.tcl \
+  flow/via_keepouts.tcl flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
+	$(checksum)
+
+$(ECO1_FLOW)/clock_reroute.odb: $(ECO1_FLOW)/clock_reroute.sum
+	@mkdir -p $(ECO1_ROOT)/build $(ECO1_FLOW)/reports
+	ln -sfn $(CURDIR)/flow $(ECO1_ROOT)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO1_ROOT)/constraints
+	ln -sfn $(CURDIR)/$(ECO1_FLOW) $(ECO1_ROOT)/build/flow
+	cd $(ECO1_ROOT) && INPUT=build/flow/repair.odb OUTPUT=build/flow/clock_reroute.odb \
+	  GUIDES=$(CURDIR)/$(FLOW)/tmp/global_route.guide REGIONS=$(ECO1_REGIONS) \
+	  $(OPENROAD) flow/clock_reroute.tcl > $(CURDIR)/$(ECO1_LOGS)/clock_reroute.log 2>&1 || \
+	  { tail -20 $(CURDIR)/$(ECO1_LOGS)/clock_reroute.log; exit 1; }
+	grep -h "^clock reroute" $(ECO1_LOGS)/clock_reroute.log
+	cd $(ECO1_ROOT) && TAG=before DATABASE=build/flow/repair.odb REGIONS=$(ECO1_REGIONS) $(OPENROAD) flow/clock_reroute_check.tcl \
+	  > $(CURDIR)/$(ECO1_LOGS)/clock_reroute_before.log 2>&1 || { tail -20 $(CURDIR)/$(ECO1_LOGS)/clock_reroute_before.log; rm -f $(CURDIR)/$@; exit 1; }
+	grep -h "^clock reroute check" $(ECO1_LOGS)/clock_reroute_before.log | tee $(ECO1_FLOW)/reports/clock_reroute_before.txt
+	cd $(ECO1_ROOT) && TAG=after DATABASE=build/flow/clock_reroute.odb REGIONS=$(ECO1_REGIONS) \
+	  BEFORE=build/flow/reports/clock_reroute_before.txt $(OPENROAD) flow/clock_reroute_check.tcl \
+	  > $(CURDIR)/$(ECO1_LOGS)/clock_reroute_after.log 2>&1 || { tail -20 $(CURDIR)/$(ECO1_LOGS)/clock_reroute_after.log; rm -f $(CURDIR)/$@; exit 1; }
+	grep -h "^clock reroute check" $(ECO1_LOGS)/clock_reroute_after.log
+
+# Fill, final database, netlist and GDS
+$(ECO1_FLOW)/finish.sum: $(ECO1_FLOW)/clock_reroute.odb eco/eco1/finish.tcl flow/stream_gds.py flow/kit.tcl FORCE
+	$(checksum)
+
+$(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.gds &: $(ECO1_FLOW)/finish.sum
+	$(ECO1_TIME) $(OPENROAD) eco/eco1/finish.tcl > $(ECO1_LOGS)/finish.log 2>&1 || { tail -20 $(ECO1_LOGS)/finish.log; exit 1; }
+	grep -h "^wrote" $(ECO1_LOGS)/finish.log
+
+eco1: $(ECO1_FLOW)/final.gds
+
+# Sign-off of release 1.3, after release 1.2's
+eco1-signoff: $(ECO1_FLOW)/final.gds
+	mkdir -p build/signoff
+	signoff run signoff/pea_tile_eco1.toml --record --out build/signoff/pea_tile_eco1 > build/signoff/pea_tile_eco1.log 2>&1; \
+	  status=$$?; tail -n 1 build/signoff/pea_tile_eco1.log; exit $$status
+
+# The project's own checks on the ECO database and netlist
+.PHONY: eco1-checks eco1-clock-layers eco1-clock-tree eco1-vt-share eco1-pin-order eco1-scan-crossings eco1-scan-check
+
+eco1-checks: eco1-clock-layers eco1-clock-tree eco1-vt-share eco1-pin-order eco1-scan-crossings eco1-scan-check
+
+eco1-clock-layers: $(ECO1_FLOW)/final.odb
+	DATABASE=$< REPORT=$(ECO1_FLOW)/reports/clock_layers.rpt $(OPENROAD) scripts/clock_layers.tcl \
+	  > $(ECO1_LOGS)/clock_layers.log 2>&1 || { tail -3 $(ECO1_LOGS)/clock_layers.log; exit 1; }
+	grep -h "^clock layers" $(ECO1_LOGS)/clock_layers.log
+
+eco1-clock-tree: $(ECO1_FLOW)/final.odb
+	status=0; \
+	for corner in slow fast; do \
+	  DATABASE=$< CORNER=$$corner REPORT=$(ECO1_FLOW)/reports/clock_tree_$$corner.rpt $(OPENROAD) scripts/clock_tree_report.tcl \
+	    > $(ECO1_LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock tree" $(ECO1_LOGS)/clock_tree_$$corner.log || tail -3 $(ECO1_LOGS)/clock_tree_$$corner.log; \
+	done; exit $$status
+
+# The release 1.3 target on the SLVT share is 15%.
+eco1-vt-share: $(ECO1_FLOW)/final.odb
+	DATABASE=$< REPORT=$(ECO1_FLOW)/reports/vt_share.rpt MAX_SLVT_PERCENT=15 $(OPENROAD) scripts/vt_share.tcl \
+	  > $(ECO1_LOGS)/vt_share.log 2>&1 || { tail -3 $(ECO1_LOGS)/vt_share.log; exit 1; }
+	grep -h "^vt share" $(ECO1_LOGS)/vt_share.log
+
+eco1-pin-order: $(ECO1_FLOW)/final.odb
+	DATABASE=$< REPORT=$(ECO1_FLOW)/reports/pin_order.txt $(OPENROAD) scripts/pin_order.tcl \
+	  > $(ECO1_LOGS)/pin_order.log 2>&1 || { tail -3 $(ECO1_LOGS)/pin_order.log; exit 1; }
+	grep -h "^pin order" $(ECO1_LOGS)/pin_order.log
+
+eco1-scan-crossings: $(ECO1_FLOW)/final.odb
+	DATABASE=$< REPORT=$(ECO1_FLOW)/reports/scan_crossings.rpt $(OPENROAD) scripts/scan_crossings.tcl > $(ECO1_LOGS)/scan_crossings.log 2>&1 || \
+	  { tail -3 $(ECO1_LOGS)/scan_crossings.log; exit 1; }
+	grep -h "^scan crossings" $(ECO1_LOGS)/scan_crossings.log
+
+eco1-scan-check: $(ECO1_FLOW)/final.v
+	bash scripts/scan_shift.sh $(ECO1_FLOW)/final.v $(ECO1)/scan

@@ -1,0 +1,229 @@
+# Release 1.3 ECO, steps 1 and 2: the rounding logic put into release 1.2's final database and
+# legalized in free sites beside its pins with every start cell locked (insert.odb), then the nets
+# whose pins changed routed again (route.odb)
+
+source flow/kit.tcl
+source flow/via_keepouts.tcl
+set_thread_count 14
+
+read_db build/flow/final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+global_route -start_incremental
+
+# Names in the patch are as Verilog writes them; the database keeps brackets escaped.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet [database_name $name]]
+  if {$net eq "NULL"} {
+    error "ECO insert: no net $name in the start database"
+  }
+  return $net
+}
+
+proc pin_net {instance pin} {
+  set inst [[ord::get_db_block] findInst [database_name $instance]]
+  if {$inst eq "NULL"} {
+    error "ECO insert: no cell $instance in the start database"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO insert: $instance/$pin is not connected"
+  }
+  return $net
+}
+
+set start_cells [$block getInsts]
+
+# Cells and connections of the patch
+set new_cells {}
+set new_nets {}
+set targets 0
+set file [open build/eco1/flow/cone_patch.txt]
+foreach line [split [read $file] \n] {
+  if {$line eq ""} continue
+  switch -- [lindex $line 0] {
+    cell {
+      lassign $line - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "ECO insert: no cell type $master_name"
+      }
+      dict set new_cells $name [odb::dbInst_create $block $master $name]
+    }
+    connect - target {
+      lassign $line kind instance pin source a b
+      if {$source eq "pin"} {
+        set net [pin_net $a $b]
+      } elseif {[dict exists $new_nets $a]} {
+        set net [dict get $new_nets $a]
+      } elseif {[string match "*/eco1_net*" $a]} {
+        set net [odb::dbNet_create $block $a]
+        dict set new_nets $a $net
+      } else {
+        set net [find_net $a]
+      }
+      if {$kind eq "target"} {
+        set inst [$block findInst [database_name $instance]]
+        if {$inst eq "NULL"} {
+          error "ECO insert: no register $instance in the start database"
+        }
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+        incr targets
+      } else {
+        [[dict get $new_cells $instance] findITerm $pin] connect $net
+      }
+    }
+    default {
+      error "ECO insert: unreadable line: $line"
+    }
+  }
+}
+close $file
+puts "ECO insert: [dict size $new_cells] cells, [dict size $new_nets] nets, $targets register inputs moved to the new logic"
+
+# Every new net must have one driver and a load.
+dict for {name net} $new_nets {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads == 0} {
+    error "ECO insert: $name has $drivers drivers and $loads loads"
+  }
+}
+
+# Start places
+# Each new cell goes to the mean of the start cells that it connects to; a cell that only reaches
+# new cells takes the mean of those, over a few passes.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set places {}
+foreach pass {1 2 3 4 5 6} {
+  dict for {name inst} $new_cells {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set neighbour_name [$neighbour getName]
+        if {$neighbour_name eq $name} continue
+        if {[dict exists $new_cells $neighbour_name]} {
+          if {![dict exists $places $neighbour_name]} continue
+          lassign [dict get $places $neighbour_name] nx ny
+        } else {
+          lassign [centre $neighbour] nx ny
+        }
+        set x [expr {$x + $nx}]
+        set y [expr {$y + $ny}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set places $name [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+dict for {name inst} $new_cells {
+  if {![dict exists $places $name]} {
+    error "ECO insert: $name reaches no placed cell"
+  }
+  lassign [dict get $places $name] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalization with every start cell locked
+set unlocked {}
+foreach inst $start_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+set moved 0.0
+set worst 0.0
+dict for {name inst} $new_cells {
+  lassign [dict get $places $name] x y
+  lassign [centre $inst] cx cy
+  set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+  set moved [expr {$moved + $distance}]
+  set worst [expr {max($worst, $distance)}]
+}
+puts [format "ECO insert: new cells legalized %.2f um from their start places on average, %.2f um at most" \
+  [expr {$moved / max(1, [dict size $new_cells])}] $worst]
+
+write_db build/eco1/flow/insert.odb
+
+# Routing of the nets whose pins changed
+# The layer adjustments of the global route are not set again, as in the timing ECO of the flow.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set changed $name $net
+  }
+}
+foreach inst [dict values $new_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "ECO route: [dict size $changed] nets with changed pins, $unwired wires removed"
+global_route -end_incremental -congestion_report_file build/eco1/flow/reports/congestion_route.rpt
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+set keepouts [add_via_keepouts]
+file delete build/eco1/flow/reports/route_drc.rpt
+detailed_route -output_drc build/eco1/flow/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+remove_via_keepouts $keepouts
+puts "ECO route: [report_markers build/eco1/flow/reports/route_drc.rpt] violations"
+write_db build/eco1/flow/route.odb
+
+# Parasitics for the repair, written after the database, since extraction drops the router's patches
+read_slow_corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/eco1/flow/tmp/route.spef
