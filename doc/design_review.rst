@@ -239,3 +239,40 @@ The clock reroute stage was reviewed by a reviewer who had no part in it, with t
      - Remark
      - Stated in the run record.
      - ``runs/clock_reroute.rst``
+
+Release 1.3 rounding change
+---------------------------
+
+The rounding change of release 1.3 (``eco/eco1/rtl.patch`` and the ECO stages beside it) was reviewed by a reviewer who had no part in it and was given the requirements, the plan, the tile interface and the change. The reviewer applied the patch to a copy, simulated it, synthesized the drain and the match tree with the flow's settings, and read and timed a copy of the ECO's insertion database (``insert.odb``, written by the cone cut and insertion steps before any repair) beside release 1.2's final database.
+
+The patched RTL itself gave no wrong value and changed no latency or control behaviour. Both normalizer functions agree with ``sat16(floor(S / 2^shift + 1/2))`` for every 24-bit sum at every shift (536,870,912 cases each, in Verilator), and 304,089 directed and random cases in Icarus agree with an exact rational model. A bench that runs the patched drain and match tree beside release 1.2's and beside a reference copy with exact rounding, for 800,000 cycles at six and eight columns with resets in mid-traffic, random masks, ties and unknown inputs outside their valid cycles, found every control output (``res_valid``, ``match_valid``, ``match_none``, ``match_pos``, the clock-gate enables and ``busy``) equal to release 1.2's in every cycle and every value equal to the reference. The table of the tile interface's section Normalization agrees with an exact model in all 37 rows. The patch adds no register (788 flops in both syntheses). All 12 bench runs pass on the patched RTL (tile time 28, coefficient latency 5, match latency 5), and so does the four-state reset check. The faults below are in the ECO's netlist and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - Ref.
+     - Finding and failing case
+     - Class
+     - Fix
+     - Covered by
+   * - DR-34
+     - The insertion database computes ``match_sum`` wrongly, although the synthesized netlist of the patched RTL is right (120,000 vectors, no mismatch). The cone cut reuses a release 1.2 net when its value over 512 random vectors equals a new net's. The new logic of ``match_sum`` thereby takes ``u_match_tree/_01174_``, an output of the first compare levels that depends on 48 drain registers and a mask bit and is 1 for only 0.11% of random inputs, in place of the term that stops the step at 32,767. While that net is 0, a winner with S = 65,535 at shift 1 (a case of the bench's match run), 131,071 at shift 2 or 8,388,607 at shift 8 gives ``match_sum`` 0x8000 (-32,768) instead of 32,767. While it is 1, the step is lost and S = 3 at shift 1 gives 1, S = -1 gives -1. Over 180,000 vectors, 0.5% to 33% were wrong, depending on the drain registers. The eight drain normalizers of the same database are right (800,000 lane values).
+     - Serious
+     - The cone cut now compares nets over 6,144 vectors in twelve blocks of different bias (from 0.5% to 99.5% ones), and never reuses a net that fewer than 64 vectors toggle. With that, ``match_sum`` takes 84 new cells where it took 48. A reused net is still not proved equal by the cut itself. The proof is sign-off's ``equiv`` of the ECO netlist against the patched RTL's synthesized netlist, and ``gatesim`` runs the bench on the ECO netlist. A proof inside the insertion stage was proposed and is not done.
+     - Sign-off ``equiv`` and ``gatesim`` of the release 1.3 configuration (not yet run)
+   * - DR-35
+     - The rounding step lies in series after the saturation on every ``shift_q`` path, and ``pea_round_up`` is kept as a module of its own by the hierarchical synthesis, so it cannot merge with the saturation logic. Synthesized with the flow's settings at SS with the aging derate and without wires, ``shift_q`` to ``match_sum`` grows from 709.0 to 840.3 ps (+131 ps), ``shift_q`` to ``normal_q`` from 400.2 to 515.7 ps (+116 ps) and ``stage3_q`` to ``match_sum`` by 60 ps. Release 1.2 closed the first path with 2.1 ps. Timed with placement parasitics in ``func_aged``, the insertion database gives -651.2 ps on ``shift_q`` to ``match_sum`` (+25.0 ps on release 1.2's database in the same session) and -628.7 ps on ``shift_q`` to ``normal_q`` (+79.2 ps). Failing endpoints rise from 57 to 285 and pins over the slew limit from 6 to 2,352. The reuse of DR-34 hangs 2,377 new loads on 748 start nets. For example, the BUFx2 on ``shift_q[4]`` goes from 8 to 82 loads (74 fF, 484 ps slew), and the inverter on the sign bit of row 5's east drain register goes from 1 to 5 loads, which moves its paths from +14.3 to -100.4 ps and the match tree's failing stage-1 endpoints from 20 to 104. The repair may only change start cells' flavour.
+     - Serious
+     - ``shift_q`` is written only when a tile ends and ``match_sum`` samples it four cycles later, while tiles end at least ``COLUMNS`` cycles apart. A multicycle exception of 4 cycles (hold 3) from ``shift_q`` to ``match_sum`` with that reason takes this path out of the one-cycle budget without a register. The drain's beat 0 uses ``shift_q`` in the next cycle, so no exception is possible there. If the repaired database still misses, the step moves to the result stage. ``normal_q`` then keeps release 1.2's floor, one rounding bit a lane is registered beside it (8 flops, allowed only because timing leaves no other way) and ``result_q`` takes their sum. The cone cut limits the loads that it adds to a start net and buffers the rest from a new cell.
+     - Sign-off ``slack`` in ``func_aged`` at SS on the ECO database, and the repair stage's reports (open)
+   * - DR-36
+     - The plan states that the cells that the ECO replaces are removed and that the ``[frozen]`` table lists them. The insertion step removes none. In the insertion database 30 start cells drive nothing (20 in ``u_drain`` and 10 repeaters of its input nets), and they still load the nets that they read.
+     - Minor
+     - The insertion stage now removes every start cell that its edits leave without a load, repeatedly, and writes their names for the ``[frozen]`` table's exceptions. Cells that drove nothing already in release 1.2 are kept.
+     - The insertion stage's list of removed cells, and sign-off ``frozen``
+   * - DR-37
+     - The plan says the sum is doubled before the shift and the last bit shifted out is added before the saturation. The patch adds the step after the saturation and suppresses it at 32,767 and in saturation. The results are equal for every sum and shift, but a reader who checks the gates against the plan finds another structure.
+     - Minor
+     - The plan describes the masked floor and the masked step that the patch and the ECO use.
+     - The exhaustive check of both normalizer functions against the rounding rule

@@ -180,7 +180,7 @@ Release 1.3 was made as an ECO on release 1.2's final database (tile plan, secti
 Figures
 -------
 
-The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at f852058, the release 1.2 run, which rebuilt every stage into an empty build folder and ended with SIGNOFF PASS; the models, abstract and pin file in ``handoff/`` equal that run's rebuilt views (its ``rebuilt`` check, 6 of 6). Release 1.1's figures are in the README, section Targets and results.
+The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at f852058, the release 1.2 run, which rebuilt every stage into an empty build folder and ended with SIGNOFF PASS; the models, abstract and pin file in ``handoff/`` equal that run's rebuilt views (its ``rebuilt`` check, 6 of 6). Release 1.1's figures are in the run records (Figures of releases 1.0 and 1.1).
 
 .. list-table:: Figures of record
    :header-rows: 1
@@ -265,4 +265,4 @@ The figures below come from the runs named beside them. Those of the layout come
 Open items
 ----------
 
-Release 1.2's views are those in ``handoff/``, from the run at f852058 (README, section Release 1.2). Clock skew at FF is 29.5 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.
+Release 1.2's views are those in ``handoff/``, from the run at f852058 (README, section Targets and results). Clock skew at FF is 29.5 ps against the tile plan's 25 ps target; it has no bearing on the boundary beyond the port figures above.

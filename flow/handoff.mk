@@ -8,6 +8,7 @@ HANDOFF_CHECK := $(HANDOFF)/check
 # its placement estimate. It must lie outside build/flow/, or make rebuilds it by the flow's rules.
 # The names differ from the grade set-up's HANDOFF_ODB and HANDOFF_SPEF, which are passed on below.
 HANDOFF_DB ?= $(FLOW)/final.odb
+HANDOFF_GDS ?= $(FLOW)/final.gds
 HANDOFF_NETLIST ?= $(FLOW)/final.v
 HANDOFF_PARASITICS ?= $(HANDOFF)/pea_tile.ss.spef
 HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit
@@ -28,7 +29,7 @@ HANDOFF_VIEWS := $(HANDOFF)/pea_tile.gds $(HANDOFF)/pea_tile.v $(HANDOFF)/pea_ti
 .PHONY: handoff handoff-views handoff-models handoff-model-check handoff-model-negative
 
 # Layout, netlist and parasitics
-$(HANDOFF)/pea_tile.gds: $(FLOW)/final.gds
+$(HANDOFF)/pea_tile.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 

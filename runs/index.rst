@@ -3,6 +3,8 @@ Runs
 
 Each row is one run of the flow, named by the commit that it ran and the stage that it reached. Timing is ``func_aged`` at SS with ideal clocks up to placement and propagated clocks from the clock tree on, estimated from placement or global routes until detailed routing. Hold is the worst of SS and FF. Records of the runs that decided something are beside this table.
 
+The pictures ``routed_layout.png``, ``clock_layout.png``, ``clock_tree.png`` and ``global_route_congestion.png`` show release 1.2. They were drawn by ``make backend-images`` on the build folder of the second ``make signoff`` from a clean clone, at da52dc8, whose ``final.odb`` (sha1 72781f6e1867e5157bd9e7353a31b57e1d2b8a15) has the same bytes as that of the release run at f852058. The congestion map comes from a global route in the drawing session on that run's ``global_route.odb``, with the stage's settings. The worst setup and hold path excerpts (``worst_setup_path.rpt``, ``worst_hold_path.rpt``) are from the same run's sign-off reports.
+
 .. list-table::
    :header-rows: 1
 
@@ -368,6 +370,15 @@ Each row is one run of the flow, named by the commit that it ran and the stage t
      - make_signoff_v1_2.rst
    * - f852058 release 1.2, one ``make signoff`` from a clean clone, then ``--release`` and ``make drc-full``
      - SIGNOFF PASS (29 passed), exit status 0; release SIGNOFF PASS (30 passed); DRC FULL PASS 338 of 338 windows
+     - 2.1
+     - 0.0
+     - 6.1 (FF)
+     - 0 congested edges
+     - 0
+     - 83,117 standard cells, 675 hold cells
+     - make_signoff_v1_2.rst
+   * - da52dc8 (release 1.2's flow files), a second ``make signoff`` from a clean clone
+     - every stage, hand-off, sign-off and the project's own scripts; SIGNOFF PASS (29 passed), exit status 0; ``final.odb`` the same bytes as f852058's
      - 2.1
      - 0.0
      - 6.1 (FF)

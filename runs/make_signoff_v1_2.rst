@@ -1,5 +1,7 @@
-One ``make signoff`` from a clean clone for release 1.2
-=======================================================
+Clean-clone ``make signoff`` runs for release 1.2
+=================================================
+
+Release 1.2 takes back the area and power that the first closure spent, with the RTL, the testbench, the outline and every limit unchanged. The scan chains are ordered by the clock tree's leaves, the scripted clock tree has one round of tap re-sourcing (``runs/clock_skew_trials.rst``), hold is repaired with fewer cells, and a threshold-voltage recovery stage runs on the routed database after the timing ECO (``runs/vt_recovery.rst``). Release 1.2 is commit f852058, and the run at that commit below is its sign-off. A second clean-clone run at da52dc8 repeated it.
 
 Release 1.2: the run at f852058
 -------------------------------
@@ -44,6 +46,70 @@ The project's own scripts, run by the same ``make signoff`` on the final databas
 
 The scan-crossing report counts 675 hold buffers, 51 on scan hops and 624 on functional paths. Worst clock-pin transition 53.1 ps at SS and 43.9 ps at FF; no delay buffer in the tree. Sign-off's figures: static drop 1.90% (12.0 mV, VSS) and 1.85% (VDD); port registers within 17.5 ps of the mean; 501.0 mm of wire. ``runs/signoff.csv`` is this run's record.
 
+The release's own targets, set on top of the specification's limits, and release 1.1's figures beside this run's:
+
+.. list-table:: Release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (8357209)
+     - Release 1.2 target
+     - Release 1.2 (f852058, ``make signoff``)
+   * - Hold buffers in the final layout
+     - 4,574 (3,009 on scan hops, 1,565 functional)
+     - at most 1,000, at most 300 on scan hops
+     - **675** (51 on scan hops, 624 functional), met
+   * - Standard cells in the final layout
+     - 86,777; cell area 10,880.8 um2
+     - at most 84,000
+     - **83,117**; 10,644.8 um2, met
+   * - SLVT share of instances
+     - 23.2%
+     - at most 15%
+     - **1.2%**, met
+   * - Leakage (``leakage_power_mw``)
+     - 3.05 mW
+     - at most 2.1 mW
+     - **1.71 mW**, met
+   * - Power at the workload (``power_mw``)
+     - 66.65 mW
+     - lower, with its split
+     - **63.45 mW**, met: SRAMs 42.92, combinational 12.88, sequential 4.22, clock network 3.44 (split by group in ``runs/power_split.rst``)
+   * - Clock skew at FF (SS)
+     - 28.6 ps (39.7 ps)
+     - at most 25 ps (SS at most 40 ps)
+     - **29.5 ps, missed** (39.9 ps at SS, met); insertion 142.5 to 203.5 ps at FF, 223.8 to 316.9 ps at SS
+   * - Setup / hold
+     - +13.6 ps / +6.0 ps
+     - no negative slack
+     - +2.1 ps (``func_aged``, SS) / +6.1 ps (``func_aged``, FF)
+   * - Slew, data and clock
+     - 87.3 ps; 58.8 ps at SS
+     - 100 ps; 60 ps
+     - 0 pins over in any mode and corner (``electrical``, 25 of 25); clock pins 53.1 ps at SS, 43.9 ps at FF
+   * - Port registers from the mean arrival
+     - 15.5 ps (``clk``, SS)
+     - 50 ps
+     - 17.5 ps
+   * - Static IR drop at SS
+     - 1.91%
+     - at most 2.5%
+     - 1.90% (12.0 mV, VSS)
+   * - Clock layers (exit criterion 2)
+     - 101 of 101
+     - 101 of 101
+     - **101 of 101**, met (``clk_tap_44`` routed again by the clock reroute)
+   * - Routing and DRC
+     - 0 markers; sign-off DRC clean
+     - the same
+     - 0 router markers, 501.0 mm of wire; sign-off DRC passed on its 68 windows; whole die DRC FULL PASS
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - **SIGNOFF PASS** in ``make signoff`` (29 passed) and in ``--release`` (30 passed)
+
+The four exit criteria hold on this one run: SIGNOFF PASS with every timing, slew and hold check at both corners, fresh and aged, clock layers 101 of 101 on the final database, 28 cycles for a 5x5 tile with fixed latencies of 5 and 5 cycles, and the abstract, four Liberty models and pin file rebuilt equal to ``handoff/``, every model within 0.00 ps of the tile.
+
 Release run and whole-die DRC on that database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -52,6 +118,51 @@ From the same clone and build folder, ``signoff run signoff/pea_tile.toml --rele
    SIGNOFF PASS pea_tile: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Beside it, ``make drc-full`` on the same ``final.gds`` (14:18 to 14:39) ended ``DRC FULL PASS: 338 of 338 windows, no rule beyond a stock block's (1 rule not run)``: 210,515 markers in 18 rules, 17 of them stock by the record run, and M1.S.4-5 (4 markers in 4 windows) accepted by its written reason. ACTIVE.LUP.1 was not run (its 30 um reach exceeds the 1 um halo); it is checked only on sign-off's 68 windows.
+
+Second run at da52dc8
+---------------------
+
+Commit da52dc8 adds only records and documents to f852058, so the flow files, constraints, RTL and hand-off views are release 1.2's. It was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before it. It started at 18:10 on 2026-12-22 and ended at 20:12 (about 122 min) with exit status 0. The record run ended::
+
+   SIGNOFF PASS pea_tile: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` passed 6 of 6 and ``lock`` 3 of 3, and the record run wrote ``runs/signoff.csv`` unchanged. Its ``final.odb`` has the sha1 72781f6e1867e5157bd9e7353a31b57e1d2b8a15, which is that of the runs at f852058 and a9e38a0. Every flow line and every line of the project's own scripts quoted above for f852058 came out the same, the hand-off model and constraint checks passed (every model within 0.00 ps, every mode and corner within 0.1 ps), and each negative test refused its bad input. The record run's figures::
+
+   figures: bench_coef_latency=5 bench_drain_latency=5 bench_tile_cycles=28 synth_cells=74431 die_area_um2=33592
+     core_area_um2=31931 cell_area_um2=10645 wire_length_um=5.0105e+05 power_mw=63.454 period_ns=1
+     setup_slack_ns=0.002054 hold_slack_ns=0.006115 timed_endpoints=59136 exceptions=7 excepted_endpoints=2888
+     max_delays_ns=11
+
+Back-end stage times: clock tree 50 s, repair 171 s, global route 121 s, clock pre-route batches 134, 408 and 319 s, detailed route 1,039 s, ECO rounds 733 and 679 s, clock reroute 63 s, recovery 304 s, fill and GDS 28 s.
+
+.. list-table:: The two clean-clone runs of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - f852058
+     - da52dc8
+   * - Sign-off
+     - SIGNOFF PASS, 29 passed, exit status 0
+     - SIGNOFF PASS, 29 passed, exit status 0
+   * - Setup (``func_aged``, SS) and hold (``func_aged``, FF)
+     - +2.054 ps; +6.115 ps
+     - +2.054 ps; +6.115 ps
+   * - Power and leakage at SS on the workload
+     - 63.454 mW; 1.708 mW
+     - 63.454 mW; 1.708 mW
+   * - Standard cells, SLVT share
+     - 83,117; 1.2%
+     - 83,117; 1.2%
+   * - Clock skew at FF and SS
+     - 29.5 ps; 39.9 ps
+     - 29.5 ps; 39.9 ps
+   * - sha1 of ``final.odb``
+     - 72781f6e…
+     - 72781f6e…
+
+Release 1.2 had rested on one clean-clone ``make signoff``. This run is the second, and it built the same database with the same figures, so that item is closed.
+
+``signoff run --release`` and ``make drc-full`` were not repeated on this database, since they had judged the same bytes at f852058. ``make backend-images`` ran afterwards on the same build folder. Every stage's checksum list matched its inputs, so no stage was rebuilt, and it drew the routed layout, the clock nets, the clock tree's latencies and the congestion map of a global route on the run's ``global_route.odb``. Those pictures in ``runs/``, reduced to 256 colours, and the worst setup and hold path excerpts (``runs/worst_setup_path.rpt``, ``runs/worst_hold_path.rpt``) come from this run.
 
 The run at a9e38a0
 ------------------

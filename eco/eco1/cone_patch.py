@@ -9,12 +9,16 @@ their connections, in the names of the routed database, for eco/eco1/insert.tcl.
 import argparse
 import gzip
 import hashlib
+import random
 import re
 import sys
 
 INVERTER = "INVx1_ASAP7_75t_R"
-VECTORS = 512
+BIASES = (0.5, 0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.25, 0.75, 0.005, 0.995)
+BLOCK = 512
+VECTORS = BLOCK * len(BIASES)
 MASK = (1 << VECTORS) - 1
+MINIMUM_TOGGLES = 64
 
 # Output pins of the kit's cells that synthesis uses
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
@@ -175,15 +179,27 @@ def top_connections(modules, instance):
 
 
 def leaf_signature(net, driver):
+    """Random values of a leaf, in blocks of different bias, so that rare functions also toggle."""
     if net in ("1'h0", "1'b0"):
         return 0
     if net in ("1'h1", "1'b1"):
         return MASK
     key = f"register {driver[0]} {driver[1]}" if driver else f"input {net}"
-    digest = hashlib.sha256(key.encode()).digest()
-    while len(digest) * 8 < VECTORS:
-        digest += hashlib.sha256(digest).digest()
-    return int.from_bytes(digest, "little") & MASK
+    generator = random.Random(hashlib.sha256(key.encode()).digest())
+    value = 0
+    for block, bias in enumerate(BIASES):
+        bits = 0
+        for index in range(BLOCK):
+            if generator.random() < bias:
+                bits |= 1 << index
+        value |= bits << (block * BLOCK)
+    return value
+
+
+def informative(value):
+    """A net that the vectors seldom toggle could match a different function, so it is not reused."""
+    ones = bin(value).count("1")
+    return MINIMUM_TOGGLES <= ones <= VECTORS - MINIMUM_TOGGLES
 
 
 def cone(module, cells, targets, inputs, reuse):
@@ -250,8 +266,22 @@ def main():
         if not targets:
             sys.exit(f"cone patch: no target register in {module}")
 
-        # Old nets that the database still has, by their value over the random inputs
         old_inputs, old_cells, old_body, old_ports = old_modules[module]
+
+        # Registers keep their names, but the cell-type suffix that synthesis appends may differ
+        # (a register whose reset became logic in the new RTL).
+        old_registers = {}
+        for name, (kind, connections) in old_cells.items():
+            if SEQUENTIAL.match(kind):
+                old_registers.setdefault(re.sub(r"\$_\w+_$", "", name), []).append(name)
+
+        def start_register(name):
+            found = old_registers.get(re.sub(r"\$_\w+_$", "", name), [])
+            if len(found) != 1:
+                sys.exit(f"cone patch: register {name} of {module} matches {len(found)} start registers")
+            return f"{instance_name}/{found[0]}"
+
+        # Old nets that the database still has, by their value over the random inputs
         old_value = signatures(old_cells, functions, leaf_signature)
         known = {}
         for instance, (kind, connections) in sorted(old_cells.items()):
@@ -261,13 +291,14 @@ def main():
                 if pin in OUTPUT_PINS and f"{instance_name}/{net}" in database_nets:
                     known.setdefault(old_value(net), net)
         new_value = signatures(cells, functions, leaf_signature)
-        old_targets = {old_cells[target][1]["D"] for target in targets if target in old_cells}
-        unchanged = [target for target in targets if target in old_cells
-                     and new_value(cells[target][1]["D"]) == old_value(old_cells[target][1]["D"])]
+        unchanged = [target for target in targets
+                     if new_value(cells[target][1]["D"]) == old_value(old_cells[start_register(target).split("/", 1)[1]][1]["D"])]
         if unchanged:
             sys.exit(f"cone patch: {module}: next state unchanged for {', '.join(unchanged[:4])}")
 
         def reuse(net):
+            if not informative(new_value(net)):
+                return None
             for value, inverted in ((new_value(net), False), (~new_value(net) & MASK, True)):
                 old = known.get(value)
                 if old is not None:
@@ -287,7 +318,7 @@ def main():
             if net in leaves:
                 leaf = leaves[net]
                 if leaf[0] == "register":
-                    return f"pin {instance_name}/{leaf[1]} {leaf[2]}"
+                    return f"pin {start_register(leaf[1])} {leaf[2]}"
                 if leaf[0] == "reused" and leaf[2]:
                     return f"net {new_net(('inverted', net))}"
                 if leaf[0] == "reused":
@@ -308,7 +339,7 @@ def main():
             lines.append(f"connect {prefix}_inverter{index} A net {instance_name}/{leaves[net][1]}")
             lines.append(f"connect {prefix}_inverter{index} Y net {new_net(('inverted', net))}")
         for target in targets:
-            lines.append(f"target {instance_name}/{target} D {reference(cells[target][1]['D'])}")
+            lines.append(f"target {start_register(target)} D {reference(cells[target][1]['D'])}")
         counts = {kind: sum(1 for leaf in leaves.values() if leaf[0] == kind) for kind in ("register", "input", "reused")}
         counts["input"] = sum(1 for leaf in leaves.values() if leaf[0] == "port")
         print(f"cone patch: {module}: {len(targets)} registers, {len(taken)} new cells; leaves: "

@@ -104,8 +104,17 @@ $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.gds &: $(ECO1_FLO
 
 eco1: $(ECO1_FLOW)/final.gds
 
-# Sign-off of release 1.3, after release 1.2's
-eco1-signoff: $(ECO1_FLOW)/final.gds
+# Hand-off views of release 1.3, from the ECO database, in a folder of their own
+ECO1_HANDOFF := build/handoff_1_3
+
+.PHONY: eco1-handoff
+
+eco1-handoff: $(ECO1_FLOW)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_FLOW)/final.odb \
+	  HANDOFF_NETLIST=$(ECO1_FLOW)/final.v HANDOFF_GDS=$(ECO1_FLOW)/final.gds
+
+# Sign-off of release 1.3, after release 1.2's; it compares the committed views with those just built.
+eco1-signoff: eco1-handoff
 	mkdir -p build/signoff
 	signoff run signoff/pea_tile_eco1.toml --record --out build/signoff/pea_tile_eco1 > build/signoff/pea_tile_eco1.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff/pea_tile_eco1.log; exit $$status

@@ -15,6 +15,13 @@ set pins_before {}
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
+# The incremental global route starts from release 1.2's global route, so that the changed nets'
+# guides see the other nets' demand. Without it the first detailed-route pass ended with 27,935
+# violations and the third with 18,589.
+read_guides build/flow/tmp/global_route.guide
+if {![grt::have_routes]} {
+  error "build/flow/tmp/global_route.guide holds no global route"
+}
 global_route -start_incremental
 
 # Names in the patch are as Verilog writes them; the database keeps brackets escaped.
@@ -43,6 +50,33 @@ proc pin_net {instance pin} {
 }
 
 set start_cells [$block getInsts]
+
+# A cell whose outputs drive nothing
+proc unloaded {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+set unloaded_before {}
+foreach inst $start_cells {
+  if {[unloaded $inst]} {
+    dict set unloaded_before [$inst getName] 1
+  }
+}
 
 # Cells and connections of the patch
 set new_cells {}
@@ -93,6 +127,71 @@ foreach line [split [read $file] \n] {
 close $file
 puts "ECO insert: [dict size $new_cells] cells, [dict size $new_nets] nets, $targets register inputs moved to the new logic"
 
+# Start cells left without a load
+# A register input that moved to the new logic leaves the repeaters that fed it without a load.
+# They are removed, and with them any cell that drove only them, and their names are listed for
+# the frozen check's exceptions.
+set removed {}
+set sweep 1
+while {$sweep} {
+  set sweep 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_cells $name] || [dict exists $unloaded_before $name] || ![unloaded $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    lappend removed $name
+    odb::dbInst_destroy $inst
+    set sweep 1
+  }
+}
+file mkdir build/eco1/flow/reports
+set file [open build/eco1/flow/reports/removed_cells.txt w]
+puts $file [join [lsort $removed] \n]
+close $file
+puts "ECO insert: [llength $removed] start cells without a load removed"
+
+# Separate buffers for the new loads
+# The copied shifter hangs up to 142 new loads on a release 1.2 net (the shift decode), whose
+# driver may only change flavour. Every start net with four or more new loads feeds them through
+# a buffer of their own instead, so that the release's paths see one load more.
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set new_loads {}
+dict for {name inst} $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $new_nets [$net getName]]} continue
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+set isolated 0
+foreach name [lsort [dict keys $new_loads]] {
+  set loads [dict get $new_loads $name]
+  if {[llength $loads] < 4} continue
+  set net [$block findNet $name]
+  set prefix [lindex [split [[[lindex $loads 0] getInst] getName] /] 0]/eco1_isolation$isolated
+  set buffer [odb::dbInst_create $block $buffer_master $prefix]
+  set output [odb::dbNet_create $block ${prefix}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set new_cells $prefix $buffer
+  dict set new_nets ${prefix}_net $output
+  incr isolated
+}
+puts "ECO insert: $isolated start nets feed their new loads through a buffer of their own"
+
 # Every new net must have one driver and a load.
 dict for {name net} $new_nets {
   set drivers 0
@@ -110,8 +209,8 @@ dict for {name net} $new_nets {
 }
 
 # Start places
-# Each new cell goes to the mean of the start cells that it connects to; a cell that only reaches
-# new cells takes the mean of those, over a few passes.
+# Each new cell goes to the mean of the cells that it connects to, new cells by their places of the
+# pass before. Taking only drivers and loads for reused nets gave 19% more wire to the new nets.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -163,6 +262,8 @@ foreach inst $start_cells {
     lappend unlocked $inst
   }
 }
+# New cells keep a site free on each side for pin access, as in the flow's timing ECO.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $unlocked {
   $inst setPlacementStatus PLACED
@@ -184,6 +285,9 @@ puts [format "ECO insert: new cells legalized %.2f um from their start places on
   [expr {$moved / max(1, [dict size $new_cells])}] $worst]
 
 write_db build/eco1/flow/insert.odb
+if {[info exists env(STOP_AFTER_INSERT)]} {
+  exit
+}
 
 # Routing of the nets whose pins changed
 # The layer adjustments of the global route are not set again, as in the timing ECO of the flow.

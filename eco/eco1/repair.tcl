@@ -95,7 +95,12 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 report_corner_slacks "ECO repair $round, after $swapped flavour swaps"
 
 # Sizing and buffering of the new cells alone
-set_dont_touch $start_cells
+set_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  if {[string match */eco1_* [$inst getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_corner_slacks "ECO repair $round, after sizing"
@@ -104,7 +109,7 @@ report_corner_slacks "ECO repair $round, after sizing"
 unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*xp67_*]
-unset_dont_touch $start_cells
+unset_dont_touch [get_cells *]
 report_corner_slacks "ECO repair $round, after hold repair"
 
 # Legalization with every start cell locked

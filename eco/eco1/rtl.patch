@@ -1,44 +1,59 @@
 diff -ruN a/rtl/pea_drain.v b/rtl/pea_drain.v
 --- a/rtl/pea_drain.v	2026-12-22 18:15:06.197197636 +0000
-+++ b/rtl/pea_drain.v	2026-12-22 18:37:13.043915591 +0000
-@@ -133,6 +133,25 @@
++++ b/rtl/pea_drain.v	2026-12-22 20:48:42.191948268 +0000
+@@ -133,6 +133,39 @@
      end
    endfunction
  
 +  // Rounding to nearest, halves up
-+  // The floor steps up by one when the last bit that the shift drops is set, unless it saturated
-+  // or stands at the positive limit. The step is added to the masked floor, release 1.2's next
-+  // state, in a module of its own, so that an ECO can keep release 1.2's gates and add the step.
-+  function automatic round_up;
++  // The floor is release 1.2's, and pea_round_up adds the step. Its limits are taken from the
++  // shifted sum as the floor's saturation takes them, so that an ECO keeps release 1.2's gates.
++  function automatic dropped_half;
 +    input [23:0] sum;
 +    input [4:0]  shift;
-+    reg signed [23:0] sum_signed;
-+    reg signed [23:0] shifted;
 +    reg signed [31:0] extended;
 +    begin
-+      sum_signed = sum;
-+      shifted = sum_signed >>> shift;
-+      extended = sum_signed;
-+      round_up = (shift != 5'd0) & extended[shift - 5'd1] & (shifted[23:15] == {9{shifted[23]}})
-+                 & (shifted[15:0] != 16'h7fff);
++      extended = $signed(sum);
++      dropped_half = (shift != 5'd0) & extended[shift - 5'd1];
++    end
++  endfunction
++
++  function automatic at_top;
++    input [23:0] sum;
++    input [4:0]  shift;
++    reg signed [23:0] shifted;
++    begin
++      shifted = $signed(sum) >>> shift;
++      at_top = shifted > 24'sd32766;
++    end
++  endfunction
++
++  function automatic below_range;
++    input [23:0] sum;
++    input [4:0]  shift;
++    reg signed [23:0] shifted;
++    begin
++      shifted = $signed(sum) >>> shift;
++      below_range = shifted < -24'sd32768;
 +    end
 +  endfunction
 +
    wire [2:0] column = LAST_BEAT - beat;
    reg        normal_valid;
  
-@@ -160,11 +179,18 @@
+@@ -160,11 +193,19 @@
          .gclk      (normal_clk)
        );
  
 +      wire [15:0]        floor_value = row_mask[column] ? normalize(east_drain[24*r +: 24], shift_q) : 16'd0;
-+      wire               increment = row_mask[column] & round_up(east_drain[24*r +: 24], shift_q);
 +      wire [15:0]        rounded;
 +
 +      pea_round_up u_round (
-+        .value     (floor_value),
-+        .increment (increment),
-+        .rounded   (rounded)
++        .value       (floor_value),
++        .half        (row_mask[column] & dropped_half(east_drain[24*r +: 24], shift_q)),
++        .at_top      (at_top(east_drain[24*r +: 24], shift_q)),
++        .below_range (below_range(east_drain[24*r +: 24], shift_q)),
++        .rounded     (rounded)
 +      );
 +
        always @(posedge normal_clk) begin
@@ -52,25 +67,42 @@ diff -ruN a/rtl/pea_drain.v b/rtl/pea_drain.v
        // Result register, zero between beats
 diff -ruN a/rtl/pea_match_tree.v b/rtl/pea_match_tree.v
 --- a/rtl/pea_match_tree.v	2026-12-22 18:15:06.197354249 +0000
-+++ b/rtl/pea_match_tree.v	2026-12-22 18:37:13.044299601 +0000
-@@ -200,7 +200,33 @@
++++ b/rtl/pea_match_tree.v	2026-12-22 20:48:42.192521242 +0000
+@@ -200,7 +200,52 @@
      end
    endfunction
  
 -  wire winner_found = stage3_q[30];
-+  // Rounding to nearest, halves up, as in the drain
-+  function round_up;
++  // Rounding to nearest, halves up
++  // The floor is release 1.2's, and pea_round_up adds the step. Its limits are taken from the
++  // shifted sum as the floor's saturation takes them, so that an ECO keeps release 1.2's gates.
++  function dropped_half;
 +    input [23:0] sum;
 +    input [4:0]  amount;
-+    reg signed [23:0] sum_signed;
-+    reg signed [23:0] shifted;
 +    reg signed [31:0] extended;
 +    begin
-+      sum_signed = sum;
-+      shifted = sum_signed >>> amount;
-+      extended = sum_signed;
-+      round_up = (amount != 5'd0) & extended[amount - 5'd1] & (shifted[23:15] == {9{shifted[23]}})
-+                 & (shifted[15:0] != 16'h7fff);
++      extended = $signed(sum);
++      dropped_half = (amount != 5'd0) & extended[amount - 5'd1];
++    end
++  endfunction
++
++  function at_top;
++    input [23:0] sum;
++    input [4:0]  amount;
++    reg signed [23:0] shifted;
++    begin
++      shifted = $signed(sum) >>> amount;
++      at_top = shifted > 24'sd32766;
++    end
++  endfunction
++
++  function below_range;
++    input [23:0] sum;
++    input [4:0]  amount;
++    reg signed [23:0] shifted;
++    begin
++      shifted = $signed(sum) >>> amount;
++      below_range = shifted < -24'sd32768;
 +    end
 +  endfunction
 +
@@ -80,15 +112,17 @@ diff -ruN a/rtl/pea_match_tree.v b/rtl/pea_match_tree.v
 +  wire [15:0] rounded_sum;
 +
 +  pea_round_up u_round (
-+    .value     (floor_sum),
-+    .increment (winner_sent & round_up(stage3_q[29:6], shift)),
-+    .rounded   (rounded_sum)
++    .value       (floor_sum),
++    .half        (winner_sent & dropped_half(stage3_q[29:6], shift)),
++    .at_top      (at_top(stage3_q[29:6], shift)),
++    .below_range (below_range(stage3_q[29:6], shift)),
++    .rounded     (rounded_sum)
 +  );
 +
    wire output_clk;
  
    pea_clock_gate u_output_gate (
-@@ -211,13 +237,11 @@
+@@ -211,13 +256,11 @@
    );
  
    always @(posedge output_clk) begin
@@ -108,14 +142,20 @@ diff -ruN a/rtl/pea_match_tree.v b/rtl/pea_match_tree.v
    always @(posedge clk) begin
 diff -ruN a/rtl/pea_round_up.v b/rtl/pea_round_up.v
 --- a/rtl/pea_round_up.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/pea_round_up.v	2026-12-22 18:32:53.397535075 +0000
-@@ -0,0 +1,10 @@
++++ b/rtl/pea_round_up.v	2026-12-22 20:48:42.191316873 +0000
+@@ -0,0 +1,16 @@
 +// Normalized value plus one rounding step
++// The step is taken when the last bit that the shift dropped (the half) is set and the floor lies
++// within the 16-bit range below its top.
 +module pea_round_up (
 +  input  wire [15:0] value,
-+  input  wire        increment,
++  input  wire        half,
++  input  wire        at_top,
++  input  wire        below_range,
 +  output wire [15:0] rounded
 +);
++
++  wire increment = half & ~at_top & ~below_range;
 +
 +  assign rounded = value + {15'd0, increment};
 +
