@@ -100,6 +100,7 @@ ci:
 	python3 build/eco1/src/model/test_model.py
 	signoff run signoff/pea_tile_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	bash eco/eco1/bench_on_release.sh
+	bash eco/eco1/shift_assertion_negative.sh
 	$(MAKE) reset-check
 	$(MAKE) global_place
 	$(MAKE) early

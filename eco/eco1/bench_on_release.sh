@@ -55,7 +55,7 @@ EOF
 # Build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 4 \
   --top-module pea_tile_tb --Mdir "$work/obj" -o bench -I"$src/tb" \
-  "$work"/models/*.v "$rtl"/*.v "$src/tb/pea_tile_tb.sv" > "$work/build.log" 2>&1 \
+  "$work"/models/*.v "$rtl"/*.v $(ls "$rtl"/*.sv 2>/dev/null) "$src/tb/pea_tile_tb.sv" > "$work/build.log" 2>&1 \
   || { grep -m5 "%Error" "$work/build.log" || tail -5 "$work/build.log"; fail "the bench does not build on $rtl"; }
 
 # Runs

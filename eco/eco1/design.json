@@ -16,6 +16,7 @@
     "build/eco1/src/rtl/pea_round_up.v",
     "build/eco1/src/rtl/pea_drain.v",
     "build/eco1/src/rtl/pea_match_tree.v",
+    "build/eco1/src/rtl/pea_shift_check.sv",
     "build/eco1/src/rtl/pea_roi_fetch.v",
     "build/eco1/src/rtl/pea_sequencer.v",
     "build/eco1/src/rtl/pea_tile.v"

@@ -55,7 +55,7 @@ $(ECO1_FLOW)/route.odb: $(ECO1_FLOW)/insert.sum
 	grep -h "^ECO insert\|^ECO route" $(ECO1_LOGS)/insert.log
 
 # Timing repair in two rounds, each on the extraction of its input
-$(ECO1_FLOW)/repair.sum: $(ECO1_FLOW)/route.odb $(SDC) eco/eco1/repair.tcl flow/kit.tcl flow/clock_nets.tcl \
+$(ECO1_FLOW)/repair.sum: $(ECO1_FLOW)/route.odb $(SDC) eco/eco1/round.sdc eco/eco1/repair.tcl flow/kit.tcl flow/clock_nets.tcl \
   flow/via_keepouts.tcl FORCE
 	$(checksum)
 

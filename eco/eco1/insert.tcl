@@ -159,38 +159,89 @@ close $file
 puts "ECO insert: [llength $removed] start cells without a load removed"
 
 # Separate buffers for the new loads
-# The copied shifter hangs up to 142 new loads on a release 1.2 net (the shift decode), whose
-# driver may only change flavour. Every start net with four or more new loads feeds them through
-# a buffer of their own instead, so that the release's paths see one load more.
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+# The half bit's multiplexers hang up to 142 new loads on one release 1.2 net of the shift decode,
+# deep in a buffer chain whose cells may only change flavour. Each new load moves to the head of
+# its net's buffer chain (the first net up the chain that no buffer drives), and a head with four
+# or more new loads feeds them through buffers of their own: one at the head and, above 24 loads,
+# one more for each group of 24, taken in the order of the nets that they came from.
+proc chain_head {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc add_buffer {name master input loads} {
+  global block new_cells new_nets
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set new_cells $name $buffer
+  dict set new_nets ${name}_net $output
+  return $output
+}
+
 set new_loads {}
 dict for {name inst} $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
     if {[dict exists $new_nets [$net getName]]} continue
-    dict lappend new_loads [$net getName] $iterm
+    dict lappend new_loads [[chain_head $net] getName] [list [$net getName] $iterm]
   }
 }
+set head_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set group_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set group_size 24
 set isolated 0
+set moved_up 0
 foreach name [lsort [dict keys $new_loads]] {
-  set loads [dict get $new_loads $name]
-  if {[llength $loads] < 4} continue
-  set net [$block findNet $name]
-  set prefix [lindex [split [[[lindex $loads 0] getInst] getName] /] 0]/eco1_isolation$isolated
-  set buffer [odb::dbInst_create $block $buffer_master $prefix]
-  set output [odb::dbNet_create $block ${prefix}_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
+  set head [$block findNet $name]
+  set entries [lsort -index 0 [dict get $new_loads $name]]
+  set loads {}
+  foreach entry $entries {
+    lappend loads [lindex $entry 1]
+    if {[lindex $entry 0] ne $name} {
+      incr moved_up
+    }
   }
-  dict set new_cells $prefix $buffer
-  dict set new_nets ${prefix}_net $output
+  if {[llength $loads] < 4} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $head
+    }
+    continue
+  }
+  set prefix [lindex [split [[[lindex $loads 0] getInst] getName] /] 0]/eco1_isolation$isolated
+  if {[llength $loads] <= $group_size} {
+    add_buffer $prefix $head_master $head $loads
+  } else {
+    set trunk [add_buffer $prefix $head_master $head {}]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+      add_buffer ${prefix}_group[expr {$first / $group_size}] $group_master $trunk \
+        [lrange $loads $first [expr {$first + $group_size - 1}]]
+    }
+  }
   incr isolated
 }
-puts "ECO insert: $isolated start nets feed their new loads through a buffer of their own"
+puts "ECO insert: $moved_up new loads moved to the head of their buffer chain, $isolated heads feed their new\
+ loads through buffers of their own"
 
 # Every new net must have one driver and a load.
 dict for {name net} $new_nets {
@@ -245,19 +296,33 @@ foreach pass {1 2 3 4 5 6} {
     }
   }
 }
+# Start places on the site grid of the rows
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] row_x row_y
+set site_width [[$first_row getSite] getWidth]
+set site_height [[$first_row getSite] getHeight]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set row_x [expr {min($row_x, $x)}]
+  set row_y [expr {min($row_y, $y)}]
+}
 dict for {name inst} $new_cells {
   if {![dict exists $places $name]} {
     error "ECO insert: $name reaches no placed cell"
   }
   lassign [dict get $places $name] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  set x [expr {$x - [[$inst getMaster] getWidth] / 2 - $row_x}]
+  set y [expr {$y - [[$inst getMaster] getHeight] / 2 - $row_y}]
+  $inst setLocation [expr {$row_x + round(double($x) / $site_width) * $site_width}] \
+    [expr {$row_y + round(double($y) / $site_height) * $site_height}]
   $inst setPlacementStatus PLACED
 }
 
 # Legalization with every start cell locked
+# The cells are found again by name, since a removed start cell's handle may now name a new cell.
 set unlocked {}
-foreach inst $start_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unlocked $inst
   }

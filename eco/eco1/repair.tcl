@@ -25,6 +25,7 @@ foreach corner {slow fast} {
 
 set ::clock_tree_built 1
 read_constraints constraints/func_aged.sdc
+read_constraints eco/eco1/round.sdc
 set_propagated_clock [all_clocks]
 
 # AXI input hold as the shift modes count it, as in the flow's timing ECO
@@ -48,6 +49,10 @@ foreach inst [$block getInsts] {
 set pins_before {}
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+read_guides build/flow/tmp/global_route.guide
+if {![grt::have_routes]} {
+  error "build/flow/tmp/global_route.guide holds no global route"
 }
 global_route -start_incremental
 
@@ -101,8 +106,11 @@ foreach inst [$block getInsts] {
     unset_dont_touch [get_cells [$inst getName]]
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffering a start net stops on its dont_touch loads (RSZ-3006), so only sizes and pin swaps
+# are tried here.
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > build/eco1/flow/reports/${output}_flavour_setup.rpt
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp
 report_corner_slacks "ECO repair $round, after sizing"
 
 # Hold with the HB delay cells let in, as in the flow's timing ECO

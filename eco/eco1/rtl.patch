@@ -67,7 +67,7 @@ diff -ruN a/rtl/pea_drain.v b/rtl/pea_drain.v
        // Result register, zero between beats
 diff -ruN a/rtl/pea_match_tree.v b/rtl/pea_match_tree.v
 --- a/rtl/pea_match_tree.v	2026-12-22 18:15:06.197354249 +0000
-+++ b/rtl/pea_match_tree.v	2026-12-22 20:48:42.192521242 +0000
++++ b/rtl/pea_match_tree.v	2026-12-22 21:52:49.248329440 +0000
 @@ -200,7 +200,52 @@
      end
    endfunction
@@ -160,3 +160,28 @@ diff -ruN a/rtl/pea_round_up.v b/rtl/pea_round_up.v
 +  assign rounded = value + {15'd0, increment};
 +
 +endmodule
+diff -ruN a/rtl/pea_shift_check.sv b/rtl/pea_shift_check.sv
+--- a/rtl/pea_shift_check.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/pea_shift_check.sv	2026-12-22 21:52:49.248625545 +0000
+@@ -0,0 +1,21 @@
++// Shift stability at the match beat, bound into the match tree for simulation
++// The shift is written when a tile ends and holds through the tile's drain, so in a match beat it
++// equals the cycle before's. The release 1.3 constraints give the paths from the shift register
++// to match_sum two cycles on the strength of this assertion.
++module pea_shift_check (
++  input wire       clk,
++  input wire       reset,
++  input wire       beat,
++  input wire [4:0] shift
++);
++
++  assert property (@(posedge clk) disable iff (reset) beat |-> $stable(shift));
++
++endmodule
++
++bind pea_match_tree pea_shift_check u_shift_check (
++  .clk   (clk),
++  .reset (unit_rst),
++  .beat  (stage3_valid),
++  .shift (shift)
++);
