@@ -50,9 +50,24 @@ set pins_before {}
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
-read_guides build/flow/tmp/global_route.guide
+# The incremental route starts from release 1.2's global route, as in the insertion step, less the
+# nets that the ECO removed.
+set input_guides [open build/flow/tmp/global_route.guide]
+set guides [open build/eco1/flow/tmp/$input.guide w]
+set keep 0
+while {[gets $input_guides line] >= 0} {
+  if {![string match "(*" $line] && ![string match ")*" $line] && [llength $line] == 1} {
+    set keep [expr {[$block findNet $line] ne "NULL"}]
+  }
+  if {$keep} {
+    puts $guides $line
+  }
+}
+close $input_guides
+close $guides
+read_guides build/eco1/flow/tmp/$input.guide
 if {![grt::have_routes]} {
-  error "build/flow/tmp/global_route.guide holds no global route"
+  error "build/eco1/flow/tmp/$input.guide holds no global route"
 }
 global_route -start_incremental
 

@@ -52,13 +52,15 @@ The repository carries no tags, so each release is named by its commit.
 - Release 1.0 is d13525a (run record, One `make signoff` from a clean clone at v1.0).
 - Release 1.1 is 8357209 (run record, One `make signoff` from a clean clone at release 1.1).
 - Release 1.2 is f852058, the current release (run record, Clean-clone `make signoff` runs for release 1.2).
-- Release 1.3, a rounding ECO on release 1.2, is in progress and not signed off.
+- Release 1.3, a rounding ECO on release 1.2 (`eco/eco1/`), is in progress and not signed off (run record, Release 1.3 ECO: rounding to nearest).
 
 The targets and results that this README gave for releases 1.0 and 1.1 are kept in `runs/` (Figures of releases 1.0 and 1.1).
 
 ## What is closed and what is open
 
 Release 1.2 is signed off at f852058. It had rested on one clean-clone `make signoff`, and the second one at da52dc8 closed that item with exit status 0, SIGNOFF PASS (29 passed), the same figures and a `final.odb` of the same bytes.
+
+Release 1.3 is open. Its patch, tests and ECO stages are in `eco/eco1/`, and the release 1.3 configuration (`signoff/pea_tile_eco1.toml`) passes its `lock`, `design`, `bench`, `coverage` and `mutants` groups, which CI runs. No `make signoff` has built the ECO yet. In the trials so far (`runs/eco1.rst`) the ECO took in 1,155 cells and 89 head buffers, removed 30 start cells that it left without a load, and routed with 0 markers, and the repair of its first round met setup before its own route. Sign-off's `equiv`, `frozen`, timing and layout checks have not run on it, and its hand-off views are not built.
 
 These stay open:
 
@@ -76,7 +78,7 @@ Other limits of what was done:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/pea_tile.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan target check and the project's own negative tests.
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/pea_tile.toml --only lock,design,bench,coverage,mutants`, the same groups of the release 1.3 configuration on the patched copies (`make eco1-sources`), the patched bench against release 1.2's RTL (`eco/eco1/bench_on_release.sh`, which must see it fail on the rounding), the shift assertion on a damaged copy (`eco/eco1/shift_assertion_negative.sh`), the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macro legality, supply connections), `signoff run --early` on the placed database, the floorplan and scan target check and the project's own negative tests.
 
 | Target | What it does |
 |---|---|
@@ -90,7 +92,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make backend-negative`, `make scan-negative`, `make reset-check` | the project's own checks, each also on a bad input |
 | `make handoff` | GDS, netlist, parasitics, abstract LEF, Liberty models, pin file, per-mode constraints and manifest under `build/handoff/`, with the model check |
 | `make handoff-model-check`, `make handoff-model-negative` | each Liberty model against the tile's own timing, and the same check refusing a shifted model |
-| `make signoff` | the whole flow from a clean checkout and the hand-off, then `signoff run --record` and the project's own scripts, the power split included |
+| `make signoff` | the whole flow from a clean checkout and the hand-off, then `signoff run --record` and the project's own scripts, the power split included, then the release 1.3 ECO, its hand-off and its sign-off (`make eco1-signoff`, `make eco1-checks`) |
+| `make eco1`, `make eco1-handoff`, `make eco1-signoff`, `make eco1-checks` | release 1.3: the patched RTL synthesized with release 1.2's settings, the logic that changed cut out and put into release 1.2's final database, routed, repaired, clock nets rerouted, filled and streamed under `build/eco1/`; its views under `build/handoff_1_3/`; `signoff run signoff/pea_tile_eco1.toml --record`; and the project's own checks on the ECO database |
 | `make power-split` | after `make signoff`: power by group at SS on the record run's workload activity, and leakage at SS, TT and FF |
 | `make drc-full`, `make drc-full-negative` | after `make signoff`: the flow's KLayout deck on every 10 um window of the final GDS, judged against the rules that the record run counted as stock (about 40 minutes at 14 jobs), and the same check refusing an injected M3 width and a missing record run |
 
