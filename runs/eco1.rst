@@ -64,7 +64,7 @@ The nets whose pins changed lose their wires and are routed again incrementally.
      - 4,482
      - 0 markers after 10 passes
 
-The repair stage's route started from nothing at first too, and hung between 1,689 and 4,287 markers for seven passes. It now reads release 1.2's guides less the removed nets. With them, the route of the first repair round (569 changed nets) went from 9,292 markers after its first pass to 1,521 after its fourth and 526 after its twelfth, and was still running when this record was written. From the fourth pass on, the router's CPU time about equals its elapsed time, so the remaining markers lie in few regions and the passes run nearly serially. Where they lie was not read yet.
+The repair stage's route started from nothing at first too, and hung between 1,689 and 4,287 markers for seven passes. It now reads release 1.2's guides less the removed nets. With them, the route of the first repair round (569 changed nets) went from 9,292 markers after its first pass to 1,521 after its fourth and 526 after its twelfth and 280 after its thirteenth, and was still running when this record was written. From the fourth pass on, the router's CPU time about equals its elapsed time, so the remaining markers lie in few regions and the passes run nearly serially. Where they lie was not read yet.
 
 Timing
 ------
@@ -96,3 +96,4 @@ What failed or went unchecked
 - No ``make signoff`` has built the ECO, and the release 1.3 configuration has only run its ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` groups (all passed).
 - The reuse of release 1.2 nets rests on random vectors until sign-off's ``equiv`` runs.
 - Release 1.3's hand-off views are not built, so its ``rebuilt`` entries have nothing to compare yet.
+- The ECO stages repeat some of the flow's timing ECO (the removal of changed nets' wires and the repair's route, fill) because release 1.2's scripts may not change. The insertion and repair stages also share that block with each other, which a common procedure could serve.
