@@ -64,7 +64,7 @@ The nets whose pins changed lose their wires and are routed again incrementally.
      - 4,482
      - 0 markers after 10 passes
 
-The repair stage's route started from nothing at first too, and hung between 1,689 and 4,287 markers for seven passes. It now reads release 1.2's guides less the removed nets. With them, the route of the first repair round (569 changed nets) went from 9,292 markers after its first pass to 1,521 after its fourth and 526 after its twelfth and 280 after its thirteenth, and was still running when this record was written. From the fourth pass on, the router's CPU time about equals its elapsed time, so the remaining markers lie in few regions and the passes run nearly serially. Where they lie was not read yet.
+The repair stage's route started from nothing at first too, and hung between 1,689 and 4,287 markers for seven passes. It now reads release 1.2's guides less the removed nets. With them, the route of the first repair round (569 changed nets) went from 9,292 markers after its first pass to 1,521 after its fourth, 526 after its thirteenth and 113 after its seventeenth, and then rose again to 530 and 169. It was still running, and not converging, when this record was written. From the fourth pass on, the router's CPU time about equals its elapsed time, so the remaining markers lie in few regions and the passes run nearly serially. Where they lie was not read yet.
 
 Timing
 ------
@@ -92,7 +92,7 @@ The worst paths after the swaps ran from ``u_drain/shift_q`` through the shift d
 What failed or went unchecked
 -----------------------------
 
-- The route of the first repair round had not converged (526 markers after pass 12), so the second round, the clock reroute, fill and GDS have not run on the trial.
+- The route of the first repair round had not converged (169 markers after pass 19, the least 113 after pass 17), so the second round, the clock reroute, fill and GDS have not run on the trial.
 - No ``make signoff`` has built the ECO, and the release 1.3 configuration has only run its ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` groups (all passed).
 - The reuse of release 1.2 nets rests on random vectors until sign-off's ``equiv`` runs.
 - Release 1.3's hand-off views are not built, so its ``rebuilt`` entries have nothing to compare yet.

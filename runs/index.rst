@@ -387,11 +387,11 @@ The pictures ``routed_layout.png``, ``clock_layout.png``, ``clock_tree.png`` and
      - 83,117 standard cells, 675 hold cells
      - make_signoff_v1_2.rst
    * - 23a9024 release 1.3 ECO trial, stage scripts by hand on da52dc8's database
-     - insertion and its route (0 markers); repair round 1 to its route, which was still converging (526 markers after pass 12)
+     - insertion and its route (0 markers); repair round 1 to its route, which had not converged (169 markers after pass 19, the least 113 after pass 17)
      - +5.0 (after sizing, before the repair's route); -388.3 routed insertion
      - 0.0 (after sizing); -21,865.7 routed insertion
      - 6.1 (FF)
      - not read
-     - 526 (repair route, pass 12)
+     - 169 (repair route, pass 19)
      - 1,155 new cells, 89 head buffers, 30 start cells removed
      - eco1.rst

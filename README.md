@@ -60,7 +60,7 @@ The targets and results that this README gave for releases 1.0 and 1.1 are kept 
 
 Release 1.2 is signed off at f852058. It had rested on one clean-clone `make signoff`, and the second one at da52dc8 closed that item with exit status 0, SIGNOFF PASS (29 passed), the same figures and a `final.odb` of the same bytes.
 
-Release 1.3 is open. Its patch, tests and ECO stages are in `eco/eco1/`, and the release 1.3 configuration (`signoff/pea_tile_eco1.toml`) passes its `lock`, `design`, `bench`, `coverage` and `mutants` groups, which CI runs. No `make signoff` has built the ECO yet. In the trials so far (`runs/eco1.rst`) the ECO took in 1,155 cells and 89 head buffers, removed 30 start cells that it left without a load, and routed with 0 markers. The repair of its first round met setup before its own route (+5.0 ps at SS, estimated), and that route was still converging when this was written (526 markers after pass 12). Sign-off's `equiv`, `frozen`, timing and layout checks have not run on it, and its hand-off views are not built.
+Release 1.3 is open. Its patch, tests and ECO stages are in `eco/eco1/`, and the release 1.3 configuration (`signoff/pea_tile_eco1.toml`) passes its `lock`, `design`, `bench`, `coverage` and `mutants` groups, which CI runs. No `make signoff` has built the ECO yet. In the trials so far (`runs/eco1.rst`) the ECO took in 1,155 cells and 89 head buffers, removed 30 start cells that it left without a load, and routed with 0 markers. The repair of its first round met setup before its own route (+5.0 ps at SS, estimated), and that route had not converged when this was written (169 markers after 19 passes, the least 113). Sign-off's `equiv`, `frozen`, timing and layout checks have not run on it, and its hand-off views are not built.
 
 These stay open:
 
