@@ -120,9 +120,9 @@ Image strip and loading
 
 The tile holds a strip of 512 pixels by 32 rows. Strip row ``y`` holds image row ``Y`` where ``y = Y mod 32``, so the strip rolls down the image. The strip is handed over in four row groups of eight rows. Group ``g`` holds strip rows ``8g`` to ``8g + 7``, and has a full flag.
 
-The loader fills the groups in the order 0, 1, 2, 3, 0 and so on, starting at group 0 after a core reset. A group takes exactly 512 pixel words and 64 ROI words, in any interleaving. Pixel words arrive in raster order (row 0 of the group first, 64 words a row, west to east), and so do ROI words (8 words a row). When the last of the 576 words is accepted, the loader moves to the next group. It waits there, with ``pix_ready`` low, until that group's full flag is clear. The full flag of the completed group is set when its last word has been written into its bank. That is normally the clk edge after the one at which the word was accepted, and later only if the write waits for a free bank cycle.
+The loader fills the groups in the order 0, 1, 2, 3, 0 and so on, starting at group 0 after a core reset. A group takes exactly 512 pixel words and 64 ROI words, in any interleaving. Pixel words arrive in raster order (row 0 of the group first, 64 words a row, west to east), and so do ROI words (8 words a row). When the last of the 576 words is accepted, the loader moves to the next group. It waits there, with ``pix_ready`` low, until that group's full flag is clear. The full flag of the completed group is set when its last word has been written into its bank. That is normally the clk edge after the one at which the word was accepted. It is later only when that word, or the word ahead of it in the loader's two-word buffer, waits for free bank cycles, by at most 16 cycles when the last word is a pixel word and 19 when it is an ROI word.
 
-A transfer takes place in a cycle in which ``pix_valid`` and ``pix_ready`` are both high. ``pix_ready`` is a register output and may also be low for a few cycles while the loader's write buffer waits for free bank cycles. It is low during a core reset and in the cycle after the reset ends. A pixel word that arrives after the group already has 512, or an ROI word after 64, is dropped and sets ``load_error``.
+A transfer takes place in a cycle in which ``pix_valid`` and ``pix_ready`` are both high. ``pix_valid`` may fall without a transfer. ``pix_ready`` is the loader's ready register gated with the synchronized core reset, so in functional mode it does not depend combinationally on any input. It is low while the loader's buffer holds two words and the older one waits for free bank cycles, for at most 6 cycles at a time behind a pixel word and 16 behind an ROI word. It is also low during a core reset, at the edges given in `Clocks and resets`_. A pixel word that arrives after the group already has 512, or an ROI word after 64, is dropped and sets ``load_error``.
 
 The ROI bit of a pixel is 1 where the pixel lies inside the region of interest.
 
@@ -213,14 +213,14 @@ The first result beat of a tile leaves 3 cycles after the accumulate of the tile
 Throughput
 ~~~~~~~~~~
 
-Within a band, tile ``t + 1`` follows tile ``t`` with no gap other than the window moves, so its beats start a fixed number of cycles later. That number, the tile time, is given in the tile plan for every kernel size. For a 5 x 5 kernel with six columns it is at most 30 cycles, and 28 when ``x0`` is even. The start of each band adds a window preload.
+Within a band, tile ``t + 1`` follows tile ``t`` with no gap other than the window moves, so its beats start ``T`` cycles later, where ``T``, the tile time, counts tile ``t + 1``'s transfer, coefficient cycles and vertical stalls. The tile plan gives ``T`` for every kernel size. For a 5 x 5 kernel with six columns it is at most 30 cycles, and 28 when ``x0`` is even. The start of each band adds a window preload.
 
-A band with ``mask_en`` set also waits for the ROI words of its first tile, so its preload starts 12 cycles later than it would without the mask. When the first tile's ROI bits cross a 64-pixel word (``(x0 + anchor_x) mod 64`` above ``64 - COLUMNS``), the wait is 20 cycles.
+A band with ``mask_en`` set also waits for the ROI words of its first tile. Its preload starts exactly 12 cycles later than it would without the mask, also after a band with ``mask_en``. When the first tile's ROI bits cross a 64-pixel word (``(x0 + anchor_x) mod 64`` above ``64 - COLUMNS``), the wait is 20 cycles.
 
 Row group hand-over
 ~~~~~~~~~~~~~~~~~~~
 
-A band reads strip rows ``y`` to ``y + KH + 6``, which lie in ``(KH + 14) div 8`` groups from ``g`` on (modulo 4): group ``g`` alone for ``KH = 1``, groups ``g`` and ``g + 1`` for ``KH`` from 2 to 9, and ``g`` to ``g + 2`` above 9. Before each band the sequencer waits until all of them are full. When the descriptor's ``release`` bit is set, the band's first group ``g`` is cleared after the band has read its last pixel, so the loader can refill it with the next eight image rows. This is the group that the next band down no longer reads. A descriptor without ``release`` leaves every flag as it was, which lets several descriptors run over the same rows.
+A band reads strip rows ``y`` to ``y + KH + 6``, which lie in ``(KH + 14) div 8`` groups from ``g`` on (modulo 4): group ``g`` alone for ``KH = 1``, groups ``g`` and ``g + 1`` for ``KH`` from 2 to 9, and ``g`` to ``g + 2`` above 9. Before each band the sequencer waits until all of them are full. When the descriptor's ``release`` bit is set, the band's first group ``g`` is cleared after the band has read its last pixel, so the loader can refill it with the next eight image rows. This is the group that the next band down no longer reads. With ``release`` set, a band must start at the oldest full group, the one that the loader refills first. Releases in another order can leave the loader and the sequencer waiting for each other. A descriptor without ``release`` leaves every flag as it was, which lets several descriptors run over the same rows.
 
 Descriptors
 -----------
@@ -322,7 +322,7 @@ The AXI4-Lite port decodes ``awaddr[11:2]`` and ``araddr[11:2]``. Bits 1:0 are i
    * - 0x008
      - ``STATUS``
      - RO
-     - Bit 0 ``busy`` (a descriptor is running or results are still draining), bit 1 ``core_reset``, bits 5:2 group full flags (bit 2 is group 0), bits 7:6 the group being filled, bits 9:8 the next descriptor index
+     - Bit 0 ``busy`` (a descriptor has been copied and has not finished, also while it waits for its row groups, or results are still draining), bit 1 ``core_reset``, bits 5:2 group full flags (bit 2 is group 0), bits 7:6 the group being filled, bits 9:8 the next descriptor index
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -340,7 +340,7 @@ The AXI4-Lite port decodes ``awaddr[11:2]`` and ``araddr[11:2]``. Bits 1:0 are i
      - RW
      - Coefficient bank word ``m`` (0 to 255). Byte ``i`` (bits ``8i+7:8i``) is coefficient ``4m + i``
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``core_reset``, the group flags and ``busy`` are live copies of the core domain and can lag it by up to two control cycles.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. ``core_reset``, the group flags, the group being filled, the next index and ``busy`` show the core's state in the ``clk`` cycle that ends at the control edge at which the read's ``rvalid`` rises.
 
 Responses are OKAY except in these cases, which answer SLVERR with read data zero and change nothing:
 
@@ -355,7 +355,7 @@ Coefficient bank access
 
 The coefficient bank is single-ported and the running kernel reads it in every coefficient cycle. An AXI coefficient write is posted. It enters a one-word buffer and gets its OKAY response at once, and the buffer is written into the bank in the next core cycle that the sequencer leaves free. A second coefficient access waits until the buffer has been written. Its address and data are taken, but its response is held back, and its channel takes no other transfer in the meantime. A coefficient read waits in the same way for the buffer and then for a free bank cycle, and returns the word. Register accesses on the other channel go on while a coefficient access waits.
 
-While the core is in reset, a coefficient access answers SLVERR at once. This includes a read that is still waiting for its bank cycle when the core reset begins. A write that is already in the buffer stays there.
+While the core is in reset, a coefficient access answers SLVERR at once. This includes a read that is still waiting for its bank cycle, and a read or write that waits for the buffer, when the core reset begins. A write that is already in the buffer stays there. A coefficient access taken from edge 0 after ``rst_n`` rises (edges as counted in `Clocks and resets`_) answers OKAY if it is a read or a write with full strobes.
 
 Free bank cycles are every cycle without a coefficient read: idle time, window preloads, transfer moves between tiles, and stall cycles. A kernel whose tiles have no idle or stall cycle leaves the first free cycle at the end of the band, so a posted write can wait up to one whole band. With eight columns, 64 tiles of 9 x 9 at an ``x0`` that is a multiple of 8 form such a band, 5,184 core cycles long. With the tile's six columns, a band of 7 x 1 kernels (seven columns, one row) has neither, so 64 such tiles hold a posted write for 448 cycles. With more than one kernel row and more than one tile, a six-column band always has idle or stall cycles, which free the bank. The reads of the running kernel before the write's bank cycle get the old word and every read after it the new one. Software that needs a clean switch writes the new coefficients to an area of the bank that no running descriptor uses.
 
@@ -379,14 +379,14 @@ Where requests meet
    * - AXI read and write of one register in the same control cycle
      - The order is free. Each completes as if it had come alone, reads seeing either the old or the new value.
    * - Two AXI writes (address and data accepted together or in either order)
-     - The slave takes one write at a time. The second waits until ``bvalid`` has been accepted.
+     - The slave takes one write at a time. The second is taken from the control edge after the one at which ``bvalid`` is accepted.
 
 Clocks and resets
 -----------------
 
 ``clk_ctrl`` is ``clk`` gated on every other cycle. Its rising edges fall on the ``clk`` edges that end the cycles in which ``ctrl_phase`` is high, so ``ctrl_phase`` high in a cycle marks the ``clk`` edge at the end of that cycle. The SoC keeps ``ctrl_phase`` toggling in every cycle except during a phase change, which it makes only with ``s_axi_aresetn`` low.
 
-The tile's divider toggles in every cycle, during either reset too, so ``clk_ctrl`` always runs and never runs faster than half the rate of ``clk``. While the control domain is in reset, a transition of ``ctrl_phase`` realigns the divider to it. With ``ctrl_phase`` toggling again after a phase change, the divider is in phase within two ``clk`` cycles of the first transition, and it may skip one control edge on the way. A ``ctrl_phase`` that stays static through the reset leaves ``clk_ctrl`` at half rate in a phase of its own. After the reset the divider toggles freely, and ``phase_error`` is set if ``ctrl_phase`` ever disagrees with it. A disagreement does not move the control clock, so AXI transfers go on undisturbed. Disagreements during the control reset are not recorded, so ``IRQ_STATUS`` reads 0 after a reset that realigned the divider. A reset that ends with ``ctrl_phase`` still static sets ``phase_error`` in the first cycle in which the two disagree.
+The tile's divider toggles in every cycle, during either reset too, so ``clk_ctrl`` always runs and never runs faster than half the rate of ``clk``. While the control domain is in reset, a transition of ``ctrl_phase`` realigns the divider to it. With ``ctrl_phase`` toggling again after a phase change, the divider is in phase within two ``clk`` cycles of the first transition, and it may skip one control edge on the way. A ``ctrl_phase`` that stays static through the reset leaves ``clk_ctrl`` at half rate in a phase of its own. After the reset the divider toggles freely, and ``phase_error`` is set if ``ctrl_phase`` ever disagrees with it. A disagreement does not move the control clock, so AXI transfers go on undisturbed. Disagreements during the control reset are not recorded, nor are ``done`` and ``load_error`` events, so ``IRQ_STATUS`` reads 0 after a reset that realigned the divider. A reset that ends with ``ctrl_phase`` still static sets ``phase_error`` in the first cycle in which the two disagree.
 
 Every AXI output and ``irq`` changes only at a control edge. ``bresp``, ``rresp`` and ``rdata`` are defined only while their valid is high.
 
@@ -403,7 +403,7 @@ Both resets are asynchronous at the port, synchronized to ``clk`` inside the til
      - Loader (all groups empty, group 0 next), sequencer (idle, next index 0), window feed, pipelines, drain and output ports. Results and match beats in flight are lost.
      - ``pix_ready`` is low. ``res_valid`` and ``match_valid`` are low. AXI keeps working: registers, the descriptor table and ``IRQ_STATUS`` keep their values and can be accessed, and coefficient accesses answer SLVERR. A posted coefficient write accepted before the reset is written once the core leaves reset. The coefficient and strip banks keep their contents, but the group flags say empty.
    * - ``s_axi_aresetn`` low (control)
-     - AXI slave, ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the descriptor table (all words zero) and the posted coefficient buffer (a write still in it is dropped).
+     - AXI slave, ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the descriptor table (all words zero) and the posted coefficient buffer. An access that waits behind the buffer is dropped without a response, and a write answered before the reset is lost if it has not yet had its bank cycle.
      - No AXI channel accepts a transfer or gives a response. The core finishes the running descriptor and the one already copied behind it, including their result beats, and then idles because ``run`` is clear. ``clk_ctrl`` keeps running at half rate, and a transition of ``ctrl_phase`` realigns it.
 
 The synchronizers add a fixed delay. In the table, edge 0 is the first rising edge of ``clk`` at which the reset port is seen at its new level, and a control edge is a ``clk`` edge that ends a cycle with ``ctrl_phase`` high (``ctrl_phase`` toggling, with the divider in phase). While ``ctrl_phase`` is static, the control edges are those of the free-running divider, and the table counts them.
@@ -416,10 +416,10 @@ The synchronizers add a fixed delay. In the table, edge 0 is the first rising ed
      - Port goes low
      - Port goes high
    * - ``rst_n``
-     - ``pix_ready`` is low from edge 2 on. A word taken at edges 0 to 2 is lost.
+     - ``pix_ready`` is low from edge 1 on. A word taken at edge 0 or 1 is lost with the groups that the reset empties. ``res_valid`` and ``match_valid`` are low from edge 3 on. Beats that leave before are correct, though the last tile can be cut short. Whether a word lost in the reset sets ``load_error``, and whether ``done`` is set for a last match beat that leaves at edges 0 to 2, is free.
      - ``pix_ready`` rises at edge 2, so the first word can be taken at edge 3.
    * - ``s_axi_aresetn``
-     - The reset takes effect at the first control edge from edge 2 on. A transfer taken at that edge is lost, and after it no channel takes a transfer or gives a response.
+     - The reset takes effect at the first control edge from edge 2 on. A transfer taken at that edge is lost, and after it no channel takes a transfer or gives a response. A pending ``bvalid`` or ``rvalid`` falls at that edge and stays low until the reset ends. ``irq`` falls at the same edge.
      - The first AXI transfer can be taken at the third control edge from edge 2 on.
 
-After either reset ends, its domain accepts requests from that first cycle. The bench drives an access in it.
+A request can be presented from the first cycle after either reset ends, and is taken when the port's ready rises, as the table gives.

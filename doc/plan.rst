@@ -228,7 +228,7 @@ The sequencer tests the footprint's full flags every cycle while it waits, and i
 
 With six columns that is 16 cycles to the first result beat and 18 to the match beat.
 
-A band with ``mask_en`` also needs the ROI bits of its first tile before it starts. Each element row keeps a bit stream of its ROI row that begins at the pixel under the anchor of the next tile to be built. The ROI fetch fills the streams with one ROI bank read per row (eight reads), and takes ``COLUMNS`` bits off every stream for each tile into a two-entry mask queue. The first fill of a band skips the bits west of ``x0 + anchor_x``, and a second fill follows at once when fewer than ``COLUMNS`` bits remain. Later fills start whenever a stream holds 7 bits or fewer, which keeps the queue ahead of the drain even for ``1 x 1`` tiles. When the groups are full and the ROI fetch has built every mask of the previous band, the sequencer starts the fetch and waits for the first mask.
+A band with ``mask_en`` also needs the ROI bits of its first tile before it starts. Each element row keeps a bit stream of its ROI row that begins at the pixel under the anchor of the next tile to be built. The ROI fetch fills the streams with one ROI bank read per row (eight reads), and takes ``COLUMNS`` bits off every stream for each tile into a two-entry mask queue. The first fill of a band skips the bits west of ``x0 + anchor_x``, and a second fill follows at once when fewer than ``COLUMNS`` bits remain. Later fills start whenever a stream holds 7 bits or fewer, which keeps the queue ahead of the drain even for ``1 x 1`` tiles. When the groups are full and the ROI fetch has built every mask of the previous band, the sequencer starts the fetch and waits for the first mask. Waiting for the previous band's masks adds no cycle. The queue lets the fetch run two masks ahead of the drain, and a fill brings the next mask 11 cycles after the take that starts it, so the last mask of a band is in the queue by the edge at which the band's last step enters the step register. With ``1 x 1`` tiles (6 cycles each) that holds with no cycle to spare.
 
 .. list-table:: ROI wait at the start of a band with mask_en, from the edge B at which the sequencer starts the ROI fetch
    :header-rows: 1
@@ -256,7 +256,7 @@ While the control domain is in reset, ``ctrl_phase`` is also registered on ``clk
 
 Because both clocks come from one source and ``clk_ctrl`` only loses pulses, every path between the two domains is an ordinary synchronous path of one ``clk`` period, and no crossing logic is needed. Events from the core to the control registers are held in a core register until the next control edge (``flag <= (flag & ~ctrl_edge) | event``), so each one is seen by exactly one control edge.
 
-``rst_n`` and ``s_axi_aresetn`` are synchronized on ``clk`` by two-flop synchronizers. The control reset is then re-timed onto ``clk_ctrl`` so that it covers at least two control edges and ends at one. All registers reset synchronously, because the kit's scan flops have no asynchronous reset, and every clock gate's enable includes its domain's reset. The element array and the east band take the core reset one cycle late from registers of their own (one per element row, one in the drain and one in the match tree), because a single net from the synchronizer to every gate enable of the array and the east band missed timing by up to 79 ps at placement. Nothing in those units is observable within a cycle of a reset edge. The core reset's synchronizer and its test-mode bypass gate are placed at the centre of the box around the reset's 26 loads (at the south-west corner of the array, since the loads run from the loader in the west to the match tree in the east), and the reset gets a buffer tree of its own. From the control band it reached the far rows through a chain of about twenty small repair buffers, which set the worst setup path of the first full pass.
+``rst_n`` and ``s_axi_aresetn`` are synchronized on ``clk`` by two-flop synchronizers. The control reset is then re-timed onto ``clk_ctrl`` so that it covers at least two control edges and ends at one. All registers reset synchronously, because the kit's scan flops have no asynchronous reset, and every clock gate's enable includes its domain's reset. The element array and the east band take the core reset one cycle late from registers of their own (one per element row, one in the drain and one in the match tree), because a single net from the synchronizer to every gate enable of the array and the east band missed timing by up to 79 ps at placement. Of these units only the drain and the match tree reach the ports. They still register a result or match beat at the edge at which the rest of the core is reset, and that beat leaves, because their own copy resets them one edge later (edges 2 and 3 in the tile interface, section Clocks and resets). The core reset's synchronizer and its test-mode bypass gate are placed at the centre of the box around the reset's 26 loads (at the south-west corner of the array, since the loads run from the loader in the west to the match tree in the east), and the reset gets a buffer tree of its own. From the control band it reached the far rows through a chain of about twenty small repair buffers, which set the worst setup path of the first full pass.
 
 In ``test_mode`` every clock gate is held open, the synchronizers are bypassed so that the tester drives both resets, and ``clk_ctrl`` equals ``clk``. Scan shift runs at 100 MHz on the same pin (``clk_scan``).
 
