@@ -102,6 +102,11 @@ ci:
 	bash eco/eco1/bench_on_release.sh
 	bash eco/eco1/shift_assertion_negative.sh
 	$(MAKE) eco1-reset-check
+	$(MAKE) eco2-sources
+	python3 build/eco2/src/model/test_model.py
+	signoff run signoff/pea_tile_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
+	$(MAKE) eco2-bench-on-release
+	$(MAKE) eco2-reset-check
 	$(MAKE) reset-check
 	$(MAKE) global_place
 	$(MAKE) early
@@ -129,10 +134,11 @@ include flow/backend.mk
 include flow/grade.mk
 include flow/handoff.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 
 # Sign-off: every level from a clean checkout to GDS, the command, then the project's own scripts
 # The project's own scripts run even when the command finds a miss; the target fails if either does.
-# Release 1.2 first, then the release 1.3 ECO on its database.
+# Release 1.2 first, then the release 1.3 ECO on its database, then the release 1.4 ECO on 1.3's.
 signoff: $(FLOW)/final.gds
 	mkdir -p build/signoff
 	status=0; \
@@ -141,6 +147,8 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) -k backend-checks backend-negative reset-check scan-check scan-negative power-split || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) -k eco2-checks || status=1; \
 	exit $$status
 
 clean:

@@ -455,3 +455,5 @@ Each ECO has its own sign-off configuration (``signoff/pea_tile_eco1.toml`` for 
 The first ECO makes release 1.3 from release 1.2 (f852058). It changes the eight drain normalizers and the match tree's normalizer from rounding toward minus infinity to rounding to nearest with halves up (tile interface, section Normalization). The release 1.2 floor and its mask stay as they are, and a small adder (``pea_round_up``) adds one to the masked floor when the last bit that the shift drops is set, unless the floor saturated or stands at the positive limit. No latency or rate changes.
 
 In the drain the step is taken behind a register. Each lane's ``normal_q`` keeps release 1.2's floor, so its gates stay as they are, and a new register beside it (``round_q``, one a lane, on the same gated clock) holds the half bit that the shift dropped, masked and cleared where the floor lies below the range. ``pea_round_up`` adds it on the way from ``normal_q`` to ``result_q``, a path that has almost the whole cycle free, and drops it where ``normal_q`` holds 32,767, since a floor of 32,767 or more rounds to 32,767 too. Reading the upper limit from the floor keeps a compare of the shifted sum (121 cells a lane when synthesized alone) out of ``round_q``'s cone. With that compare, the drain's insertion packed the new cells so densely that its detailed route did not converge. The first form added the step before ``normal_q``, in series after the floor, which lengthened every drain path by about 130 ps at SS; three forms of the repair on it (flavour and sizing; then repairs ahead of the global route with slew buffers; then placement estimates for the resizer and faster registers) reached -11.6 ps at best routed, on a cut later found wrong, and the corrected cut's routed insertion stood at -981.7 ps (``runs/eco1.rst``), so timing left no other way than a register. The eight registers are scan registers in the chain of a register of their own lane, and the ``[frozen]`` table names them. In the match tree the step stays before ``match_sum``. The paths from the drain's shift register to ``match_sum`` get two cycles (``eco/eco1/round.sdc``): the shift is written only when a tile ends and holds through the tile's drain, so in a match beat it always equals the cycle before's, which an assertion bound into the match tree checks in every bench run. The drain's first beat uses the shift in the cycle after it is written, so its paths to ``normal_q`` and ``round_q`` keep one cycle.
+
+The second ECO makes release 1.4 from release 1.3. It masks ``pix_ready`` with the synchronized core reset (``pix_ready = ready & ~core_rst`` in the loader), so that the port is low in the first cycle of a core reset, in which the loader's ready register still holds its value from before. The patches of both ECOs are applied in turn to the copy in ``build/eco2/``, and the second ECO starts from release 1.3's final database, so ``make`` rebuilds releases 1.2, 1.3 and 1.4 in that order. The change is one gate on a port and needs no cut: the insertion script finds the port buffer of ``pix_ready`` and the core reset's source by query and puts an AND gate between the ready register and the port buffer. Its reset input must not come from the reset's buffer tree. A trial of the whole flow with the mask in the RTL hung the gate on the tree's seventh level, whose leaves arrive about 520 ps after the clock, and the port path missed its budget (450 ps of the cycle outside the tile) by 165 ps at placement. The gate therefore takes the reset from the net of the synchronizer's test-mode gate, ahead of the tree, through an odd chain of inverters placed along the line to the port, one about every 40 um. The later steps are release 1.3's scripts, run with ``ECO=eco2``. The configuration is ``signoff/pea_tile_eco2.toml``, whose ``[frozen]`` table starts from release 1.3's final database, and whose own targets are that no start cell moves and that at most 40 cells are added.

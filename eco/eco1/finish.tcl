@@ -1,9 +1,11 @@
-# Release 1.3 ECO, last step: fill, final database, netlist and GDS, as in the flow's finish
+# ECO, last step: fill, final database, netlist and GDS, as in the flow's finish
+# ECO names the ECO (eco1, release 1.3's, by default); its files lie under build/ECO/.
 
 source flow/kit.tcl
 set_thread_count 8
+set eco [expr {[info exists env(ECO)] ? $env(ECO) : "eco1"}]
 
-read_db build/eco1/flow/clock_reroute.odb
+read_db build/$eco/flow/clock_reroute.odb
 
 set fillers {}
 foreach flavour {L R SL} {
@@ -14,13 +16,13 @@ global_connect
 check_placement -verbose
 check_supplies
 
-write_db build/eco1/flow/final.odb
-write_verilog -remove_cells $fillers build/eco1/flow/final.v
-write_def build/eco1/flow/final.def
+write_db build/$eco/flow/final.odb
+write_verilog -remove_cells $fillers build/$eco/flow/final.v
+write_def build/$eco/flow/final.def
 
-set status [catch {exec $env(PYTHON_EXE) flow/stream_gds.py build/eco1/flow/final.def build/eco1/flow/final.gds \
+set status [catch {exec $env(PYTHON_EXE) flow/stream_gds.py build/$eco/flow/final.def build/$eco/flow/final.gds \
   >@ stdout 2>@ stderr} message]
 if {$status} {
   error "GDS stream failed: $message"
 }
-puts "wrote build/eco1/flow/final.odb, final.v, final.def and final.gds"
+puts "wrote build/$eco/flow/final.odb, final.v, final.def and final.gds"

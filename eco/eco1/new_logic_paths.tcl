@@ -1,7 +1,8 @@
 # Worst setup path through the ECO's new cells at SS in func_aged, on a database and its extraction
-# (DATABASE, SPEF, REPORT), for the run record
+# (DATABASE, SPEF, REPORT), for the run record. ECO names the ECO (eco1 by default).
 
 source flow/kit.tcl
+set eco [expr {[info exists env(ECO)] ? $env(ECO) : "eco1"}]
 
 read_db $env(DATABASE)
 read_slow_corner
@@ -11,7 +12,7 @@ read_constraints constraints/func_aged.sdc
 read_constraints eco/eco1/round.sdc
 set_propagated_clock [all_clocks]
 
-set new_cells [get_cells -hierarchical *eco1_*]
+set new_cells [get_cells -hierarchical *${eco}_*]
 if {![llength $new_cells]} {
   error "new logic paths: no ECO cell in $env(DATABASE)"
 }

@@ -1,4 +1,5 @@
-# Release 1.3 ECO, step 3: timing repair on the paths through the new logic, on extracted wires
+# ECO step 3: timing repair on the paths through the new logic, on extracted wires
+# ECO names the ECO (eco1, release 1.3's, by default); its files lie under build/ECO/.
 # Start cells change flavour only, which keeps their place and wires. New cells may be sized and
 # buffered, and only they move.
 
@@ -7,6 +8,7 @@ source flow/clock_nets.tcl
 source flow/via_keepouts.tcl
 source eco/eco1/unrouted.tcl
 set_thread_count 14
+set eco [expr {[info exists env(ECO)] ? $env(ECO) : "eco1"}]
 
 # Round N reads the routed database of the round before (the insertion's for the first) and
 # writes repair_N.
@@ -17,13 +19,13 @@ if {![string is integer -strict $round] || $round < 1} {
 set input [expr {$round == 1 ? "route" : "repair_[expr {$round - 1}]"}]
 set output repair_$round
 
-read_db build/eco1/flow/$input.odb
+read_db build/$eco/flow/$input.odb
 read_two_corners
 set_dont_use $dont_use_cells
 set_estimate_rc
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner build/eco1/flow/tmp/$input.spef
+  read_spef -corner $corner build/$eco/flow/tmp/$input.spef
 }
 # A net that the repairs change or add is estimated from placement; every other net keeps its
 # extracted parasitics. repair_timing on a routed database would take a changed net from the
@@ -59,7 +61,7 @@ report_corner_slacks "ECO repair $round, routed"
 # slew limit and its route is clean. It is judged here, in a session of its own on the input's
 # extraction: the same session as the resizer's edits read 160 pins over the limit on the second
 # trial round's result, where a session of its own read 645.
-set input_markers [report_markers build/eco1/flow/reports/${input}_drc.rpt]
+set input_markers [report_markers build/$eco/flow/reports/${input}_drc.rpt]
 set input_unrouted [llength [unrouted_nets]]
 set input_slews [sta::max_slew_violation_count]
 set closed [expr {$input_markers == 0 && $input_unrouted == 0 && $input_slews == 0}]
@@ -125,10 +127,12 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 report_corner_slacks "ECO repair $round, after $swapped flavour swaps"
 
-# Cells that an ECO stage added carry eco1_ in their own name: the insertion names them so, and
-# each repair round renames what the resizer added before it writes its database.
+# Cells that an ECO stage added carry the ECO's name in their own (eco1_ for release 1.3): the
+# insertion names them so, and each repair round renames what the resizer added before it writes
+# its database.
 proc is_new_cell {name} {
-  expr {[string match eco1_* [lindex [split $name /] end]]}
+  global eco
+  expr {[string match ${eco}_* [lindex [split $name /] end]]}
 }
 
 # Start cells, places, types and pins after the flavour swaps
@@ -168,7 +172,7 @@ foreach inst [$block getInsts] {
   }
 }
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > build/eco1/flow/reports/${output}_flavour_setup.rpt
+  -fields {slew capacitance fanout} -digits 1 > build/$eco/flow/reports/${output}_flavour_setup.rpt
 puts "ECO repair $round, before slew repair: [sta::max_slew_violation_count] pins over their slew limit"
 
 # A start driver may only change flavour, so where its net breaks the slew limit and has new
@@ -187,7 +191,7 @@ proc slew_violators {report} {
   return $pins
 }
 set isolated {}
-foreach pin_name [slew_violators build/eco1/flow/reports/${output}_slew_before.rpt] {
+foreach pin_name [slew_violators build/$eco/flow/reports/${output}_slew_before.rpt] {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} continue
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -205,8 +209,8 @@ foreach pin_name [slew_violators build/eco1/flow/reports/${output}_slew_before.r
   lassign [[$driver getInst] getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -net [get_nets [$net getName]] -load_pins $new_loads -buffer_cell BUFx4f_ASAP7_75t_SL \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco1_slew_buffer \
-    -net_name eco1_slew_net
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${eco}_slew_buffer \
+    -net_name ${eco}_slew_net
   dict set isolated [$net getName] [llength $new_loads]
 }
 # The start nets and the buffers' new nets, estimated from placement
@@ -263,7 +267,7 @@ proc stronger_cell {type} {
 set upsized 0
 for {set pass 1} {$pass <= 6} {incr pass} {
   set drivers {}
-  foreach pin_name [slew_violators build/eco1/flow/reports/${output}_slew_pass.rpt] {
+  foreach pin_name [slew_violators build/$eco/flow/reports/${output}_slew_pass.rpt] {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -345,8 +349,8 @@ foreach net [$block getNets] {
 # (less any that the repairs removed), so that the changed nets see the others' demand. Each
 # changed net is marked by connecting one of its pins again, and loses its wire; the other nets
 # keep wires and guides that agree.
-set input_guides [open build/eco1/flow/tmp/$input.guide]
-set guides [open build/eco1/flow/tmp/${output}_input.guide w]
+set input_guides [open build/$eco/flow/tmp/$input.guide]
+set guides [open build/$eco/flow/tmp/${output}_input.guide w]
 set keep 0
 set guided {}
 while {[gets $input_guides line] >= 0} {
@@ -362,9 +366,9 @@ while {[gets $input_guides line] >= 0} {
 }
 close $input_guides
 close $guides
-read_guides build/eco1/flow/tmp/${output}_input.guide
+read_guides build/$eco/flow/tmp/${output}_input.guide
 if {![grt::have_routes]} {
-  error "build/eco1/flow/tmp/$input.guide holds no global route"
+  error "build/$eco/flow/tmp/$input.guide holds no global route"
 }
 global_route -start_incremental
 # The incremental global route leaves out a net that existed before it started but has no guide
@@ -404,17 +408,17 @@ dict for {name net} $changed {
 }
 puts "ECO repair $round: $swapped flavour swaps, [dict size $changed] changed nets, $remade of them made anew,\
  $unwired wires removed"
-global_route -end_incremental -congestion_report_file build/eco1/flow/reports/congestion_$output.rpt
-write_guides build/eco1/flow/tmp/$output.guide
+global_route -end_incremental -congestion_report_file build/$eco/flow/reports/congestion_$output.rpt
+write_guides build/$eco/flow/tmp/$output.guide
 
-set drc_count [report_markers build/eco1/flow/reports/${input}_drc.rpt]
+set drc_count [report_markers build/$eco/flow/reports/${input}_drc.rpt]
 if {[dict size $changed] || $drc_count} {
   set_routing_layers -signal M2-M7 -clock M5-M7
   set keepouts [add_via_keepouts]
-  file delete build/eco1/flow/reports/${output}_drc.rpt
-  detailed_route -output_drc build/eco1/flow/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+  file delete build/$eco/flow/reports/${output}_drc.rpt
+  detailed_route -output_drc build/$eco/flow/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
   remove_via_keepouts $keepouts
-  set drc_count [report_markers build/eco1/flow/reports/${output}_drc.rpt]
+  set drc_count [report_markers build/$eco/flow/reports/${output}_drc.rpt]
 }
 puts "ECO repair $round detailed route: $drc_count violations, [llength [unrouted_nets]] unrouted nets"
 
@@ -424,7 +428,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] && ![is_new_cell $name]} {
     set parts [split $name /]
-    set new_name [join [lreplace $parts end end eco1_[lindex $parts end]] /]
+    set new_name [join [lreplace $parts end end ${eco}_[lindex $parts end]] /]
     if {[$block findInst $new_name] ne "NULL"} {
       error "ECO repair $round: $new_name exists already"
     }
@@ -432,22 +436,22 @@ foreach inst [$block getInsts] {
     incr renamed
   }
 }
-puts "ECO repair $round: $renamed added cells renamed with eco1_"
-write_db build/eco1/flow/$output.odb
+puts "ECO repair $round: $renamed added cells renamed with ${eco}_"
+write_db build/$eco/flow/$output.odb
 
 # Timing after the repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/eco1/flow/tmp/$output.spef
+write_spef build/$eco/flow/tmp/$output.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner build/eco1/flow/tmp/$output.spef
+  read_spef -corner $corner build/$eco/flow/tmp/$output.spef
 }
 report_corner_slacks "ECO repair $round, after route"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > build/eco1/flow/reports/${output}_setup.rpt
+  -fields {slew capacitance fanout} -digits 1 > build/$eco/flow/reports/${output}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -scenes fast -digits 1 > build/eco1/flow/reports/${output}_hold_fast.rpt
-report_check_types -max_slew -violators -digits 1 > build/eco1/flow/reports/${output}_slew.rpt
+  -scenes fast -digits 1 > build/$eco/flow/reports/${output}_hold_fast.rpt
+report_check_types -max_slew -violators -digits 1 > build/$eco/flow/reports/${output}_slew.rpt
 set slew_count [sta::max_slew_violation_count]
 puts "ECO repair $round, after route: $slew_count pins over their slew limit"
 
