@@ -170,6 +170,15 @@ Threshold voltages
 
 SLVT cells make up F13 of the tile's standard cells, against the limit of 28%. LVT and RVT are unrestricted.
 
+Release 1.4
+-----------
+
+The one change that the SoC can see in release 1.4 is ``pix_ready`` at the start of a core reset. It is now low from edge 1 of the reset (tile interface, section Clocks and resets), so no pixel word is taken at edge 2, the edge at which the loader is reset, or later. In release 1.3 and earlier it fell one edge later, and a word taken at edge 2 was lost without trace. A pixel source that keeps ``pix_valid`` high across a core reset now loses only the words of edges 0 and 1, together with the groups that the reset empties. Nothing else changes: the rounding of release 1.3, the register map, the scan chains and every latency and rate stay as they were.
+
+``pix_ready`` is now the loader's ready register ANDed with the synchronized core reset. In functional mode it still depends on registers alone, so the SoC times it as a register output. In ``test_mode`` the core reset bypasses its synchronizer, so ``rst_n`` reaches ``pix_ready`` through gates, as it already reached the AXI ready outputs; the shift constraints cover that path. Release 1.4 was made as an ECO on release 1.3's final database (tile plan, section Changes after a release). The outline, the pins and their order, the abstract and the supply straps stay as they were, and release 1.2's abstract LEF and pin file are handed over again. The GDS, netlist, parasitics, timing models and constraints come from the ECO's database, and the constraints carry release 1.3's timing exception as before.
+
+The ECO adds six cells and reroutes eight nets, and nothing moves. Release 1.4's figures come from its sign-off on the ECO database of the run at 9169fe6 (run record, Release 1.4 ECO: pix_ready in the core reset). They equal release 1.3's within a tenth of a picosecond or a hundredth of a milliwatt: setup slack +5.1 ps, hold slack +6.1 ps, power on the workload 63.66 mW and leakage 1.79 mW at SS, static IR drop 1.90%, and port registers within 17.5 ps of the mean clock arrival. ``pix_ready`` leaves 585.1 ps after the clock edge at SS in ``func_aged`` (525.4 ps in release 1.3), with 229.3 ps of slack against its budget. Its Liberty arcs change accordingly.
+
 Release 1.3
 -----------
 

@@ -458,3 +458,21 @@ The pictures ``routed_layout.png``, ``clock_layout.png``, ``clock_tree.png`` and
      - 0 markers, 0 open
      - 1,101 cells added, 150 removed, 702 resized, 0 moved
      - eco1.rst
+   * - bfe20e2 new run with rounding and the ``pix_ready`` mask in the RTL (not kept), make on a new build
+     - placement, stopped at the clock tree repair
+     - -164.7 (``pix_ready``, the only failing endpoint)
+     - -164.7
+     - not read
+     - not read
+     - not read
+     - 75,011 synthesized
+     - eco2.rst
+   * - 9169fe6 release 1.4 ECO on release 1.3's database (rebuilt at 9169fe6, md5 006a432c…), make on the main build
+     - insertion and route, repair round 1 judged it closed, clock reroute (no net), fill, hand-off, ``make eco2-checks``, sign-off
+     - +5.1
+     - 0.0
+     - 6.1 (FF)
+     - not read
+     - 0 markers, 0 open
+     - 6 cells added, 0 removed, 0 resized, 0 moved
+     - eco2.rst

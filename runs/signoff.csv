@@ -32,3 +32,20 @@ pea_tile_eco1,setup_slack_ns,0.005097
 pea_tile_eco1,synth_cells,75000
 pea_tile_eco1,timed_endpoints,59200
 pea_tile_eco1,wire_length_um,517532
+pea_tile_eco2,bench_coef_latency,5
+pea_tile_eco2,bench_drain_latency,5
+pea_tile_eco2,bench_tile_cycles,28
+pea_tile_eco2,cell_area_um2,10747.5
+pea_tile_eco2,core_area_um2,31931.4
+pea_tile_eco2,die_area_um2,33592.3
+pea_tile_eco2,excepted_endpoints,2958
+pea_tile_eco2,exceptions,9
+pea_tile_eco2,hold_slack_ns,0.006105
+pea_tile_eco2,max_delays_ns,11
+pea_tile_eco2,multicycles,3
+pea_tile_eco2,period_ns,1
+pea_tile_eco2,power_mw,63.6634
+pea_tile_eco2,setup_slack_ns,0.00507
+pea_tile_eco2,synth_cells,75001
+pea_tile_eco2,timed_endpoints,59200
+pea_tile_eco2,wire_length_um,517684
