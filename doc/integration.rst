@@ -193,7 +193,7 @@ Release 1.3's own figures come from its sign-off on the ECO database of the run 
 Figures
 -------
 
-The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at f852058, the release 1.2 run, which rebuilt every stage into an empty build folder and ended with SIGNOFF PASS; the models, abstract and pin file in ``handoff/`` equal that run's rebuilt views (its ``rebuilt`` check, 6 of 6). Release 1.1's figures are in the run records (Figures of releases 1.0 and 1.1).
+The figures below come from the runs named beside them. Those of the layout come from one ``make signoff`` from a clean clone at f852058, the release 1.2 run, which rebuilt every stage into an empty build folder and ended with SIGNOFF PASS; the models, abstract and pin file in ``handoff/`` equal that run's rebuilt views (its ``rebuilt`` check, 6 of 6). Release 1.1's figures are in the run records (Figures of releases 1.0 to 1.3).
 
 .. list-table:: Figures of record
    :header-rows: 1

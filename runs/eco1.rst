@@ -1,7 +1,7 @@
 Release 1.3 ECO: rounding to nearest
 =====================================
 
-Release 1.3 changes the eight drain normalizers and the match tree's ``match_sum`` from rounding toward minus infinity to rounding to nearest with halves up (tile interface, section Normalization). It is made as an ECO on release 1.2's final database, with the patches in ``eco/eco1/`` and the stages of ``eco/eco1/eco1.mk``. This record covers the trials and the ECO run that closed. They ran on release 1.2's database as rebuilt from clean clones (``final.odb`` sha1 72781f6e…, the same bytes in the runs at f852058, da52dc8 and 1d208d3), with the stage scripts run by hand in make's order or by make, at the commits named below. The run that closed is in the section The ECO run at 494e88e. No ``make signoff`` from a clean clone has yet rebuilt release 1.2 and run the ECO in one call.
+Release 1.3 changes the eight drain normalizers and the match tree's ``match_sum`` from rounding toward minus infinity to rounding to nearest with halves up (tile interface, section Normalization). It is made as an ECO on release 1.2's final database, with the patches in ``eco/eco1/`` and the stages of ``eco/eco1/eco1.mk``. This record covers the trials and the ECO run that closed. They ran on release 1.2's database as rebuilt from clean clones (``final.odb`` sha1 72781f6e…, the same bytes in the runs at f852058, da52dc8 and 1d208d3), with the stage scripts run by hand in make's order or by make, at the commits named below. The run that closed is in the section The ECO run at 494e88e, and the release run, one ``make signoff`` from a clean clone of 5d23f44, in the section The release run at 5d23f44.
 
 The patch
 ---------
@@ -202,10 +202,23 @@ with M1.S.4-5 (4 markers) accepted by its written reason, as on release 1.2, and
 
 A second clone repeated the ECO. The clone of 1d208d3, in which release 1.2 had been rebuilt from a clean clone, was fast-forwarded to d10e5c0, and one ``make eco1-signoff`` there (65 min) ran every ECO stage again from the patch, with release 1.2's stages left as they were. Its ``insert.odb``, ``route.odb``, ``repair.odb`` and ``final.odb`` have the same bytes as the main build's (``final.odb`` md5 006a432c…), and its sign-off ended with SIGNOFF PASS, 30 passed, exit status 0, with the same 17 figures in ``runs/signoff.csv``. The GDS files differ only in their header's date.
 
+The release run at 5d23f44
+--------------------------
+
+Commit 5d23f44 was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder on a newly set-up machine, and ``make signoff`` ran once, with no other make call before it and no file of the clone changed while it ran. It started at 21:50 on 2026-12-23 and ended at 01:23 (3 h 33 min) with exit status 0, while the release 1.4 work ran beside it. Release 1.2 was rebuilt with the same ``final.odb`` as its release run (sha1 72781f6e…) and signed off::
+
+    SIGNOFF PASS pea_tile: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its own scripts passed (clock layers 101 of 101, skew 39.9 ps at SS and 29.5 ps at FF, SLVT 1.2%, SCAN PASS, the four-state reset check, every negative test, power split 63.454 mW). The ECO stages then rebuilt release 1.3 with the same ``final.odb`` as the run at 494e88e (md5 006a432c…), through the same repair rounds (282, then 35, then 0 pins over the slew limit, 0 markers and 0 unrouted nets), and its sign-off ended::
+
+    SIGNOFF PASS pea_tile_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+``make eco1-checks`` passed (clock layers 101 of 101, skew 39.9 and 29.4 ps, SLVT 2.6% of 84,068 cells, SCAN PASS, the unrouted-net negative test). Both ``--record`` runs left ``runs/signoff.csv`` as committed, and the release 1.3 models rebuilt equal to ``handoff/release_1_3/``. The manifest in ``handoff/release_1_3/`` is this run's. ``signoff run --release`` and the whole-die DRC were not run again on this run's database; they ran on the same bytes at 494e88e.
+
 What failed or went unchecked
 -----------------------------
 
-- No ``make signoff`` from a clean clone has rebuilt release 1.2 and run the ECO in one call, which the release needs. A clean clone at ecf5879 was started and stopped during release 1.2's timing ECO, once the open nets were found, since its ECO stages would have repeated them.
+- A clean clone at ecf5879 was started and stopped during release 1.2's timing ECO, once the open nets were found, since its ECO stages would have repeated them.
 - The first sign-off of the repaired database (ecf5879) failed on 42 open nets that no route marker showed. The repair's judgement now counts unrouted nets; the insertion's route is judged by the first round.
 - The standalone hand-off constraints of the run at 494e88e were written from the mode files alone and left out ``eco/eco1/round.sdc``. Since the commit after the record, ``make eco1-handoff`` passes it to the hand-off scripts for ``func`` and ``func_aged``, and their check times the mode files with it. With the changed scripts and no such file, release 1.2's eight standalone constraint files rebuilt from da52dc8's database came out byte for byte as that run's.
 - The cut proves nothing itself. Two of its forms reused wrong nets (DR-34, DR-38), and only sign-off's ``equiv`` and ``gatesim`` found the second.

@@ -458,6 +458,15 @@ The pictures ``routed_layout.png``, ``clock_layout.png``, ``clock_tree.png`` and
      - 0 markers, 0 open
      - 1,101 cells added, 150 removed, 702 resized, 0 moved
      - eco1.rst
+   * - 5d23f44 one ``make signoff`` from a clean clone, releases 1.2 and 1.3 in one call
+     - every stage of release 1.2 and its sign-off SIGNOFF PASS (29 passed), the release 1.3 ECO and its sign-off SIGNOFF PASS (30 passed), every own script, exit status 0 in 3 h 33 min; both final databases the same bytes as before
+     - +5.1 (release 1.3)
+     - 0.0
+     - 6.1 (FF)
+     - not read
+     - 0 markers, 0 open
+     - 1,101 cells added, 150 removed, 702 resized, 0 moved
+     - eco1.rst
    * - bfe20e2 new run with rounding and the ``pix_ready`` mask in the RTL (not kept), make on a new build
      - placement, stopped at the clock tree repair
      - -164.7 (``pix_ready``, the only failing endpoint)

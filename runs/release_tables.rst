@@ -1,5 +1,94 @@
-Figures of releases 1.0, 1.1 and 1.2
-====================================
+Figures of releases 1.0 to 1.3
+==============================
+
+Release 1.3 (5d23f44)
+---------------------
+
+While release 1.3 was current, the README held its targets and results, as below. They moved here when the README took up release 1.4's figures. The figures come from the ECO stages run by make at 494e88e on release 1.2's database of the clean-clone run at da52dc8, and from ``signoff run signoff/pea_tile_eco1.toml --record`` on the result (Release 1.3 ECO: rounding to nearest).
+
+.. list-table:: Targets and results of release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Run
+   * - Function
+     - round to nearest, halves up, every directed case and the workload on RTL and on the ECO netlist
+     - ``bench`` 15 of 15 on RTL (tile time 28, latencies 5 and 5 cycles), ``gatesim`` 24 of 24 on the ECO netlist, ``equiv`` 6 of 6 against the patched RTL's netlist
+     - sign-off
+   * - Start cells moved, clock tree, pins, outline
+     - 0, unchanged
+     - 0 moved, ``frozen`` 7 of 7 (8 new registers and 150 removed start cells listed)
+     - sign-off
+   * - Cells added by the ECO
+     - at most 2,500
+     - 1,101 (150 removed, 702 resized or swapped)
+     - sign-off
+   * - Setup, every mode, at SS, TT and FF
+     - no negative slack
+     - +5.1 ps (``func_aged``, SS)
+     - sign-off
+   * - Hold, every mode, fresh and aged
+     - no negative slack
+     - +6.1 ps (``func_aged`` and ``shift_aged``, FF)
+     - sign-off
+   * - Hold buffers
+     - at most 1,000
+     - 675, 51 of them on scan hops
+     - ``make eco1-scan-crossings``
+   * - SLVT share / leakage at SS
+     - at most 15% / at most 2.1 mW
+     - 2.6% of 84,068 cells / 1.79 mW
+     - ``make eco1-vt-share``, sign-off
+   * - Clock nets above the leaf level on M5 to M7
+     - 101 of 101
+     - 101 of 101
+     - ``make eco1-clock-layers``
+   * - Slew
+     - 100 ps on data, 60 ps on clocks
+     - 0 pins over in any mode and corner
+     - sign-off
+   * - Port registers from the mean arrival
+     - 50 ps (100 ps on ``clk_ctrl``)
+     - 17.4 ps
+     - sign-off
+   * - Clock skew
+     - 40 ps at SS, 25 ps at FF (tile plan, Clock tree)
+     - 39.9 ps at SS, **29.4 ps at FF, missed**
+     - ``make eco1-clock-tree``
+   * - Static IR drop at SS
+     - at most 2.5% per rail
+     - 1.90% (12.0 mV)
+     - sign-off
+   * - Power at SS on the workload
+     - reported
+     - 63.66 mW (release 1.2: 63.45 mW)
+     - sign-off
+   * - Routing
+     - 0 router markers, no open net
+     - 0 markers, 0 opens, 517.5 mm of wire
+     - sign-off
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - sign-off DRC on its 68 windows and LVS passed; whole die DRC FULL PASS on 338 of 338 windows, M1.S.4-5 (4 markers) accepted by its written reason and ACTIVE.LUP.1 not run
+     - sign-off, ``make eco1-drc-full``
+   * - Scan
+     - chains flushed on the final netlist
+     - 16 chains, 15 of 421 or 422 flops and one of 430, SCAN PASS, scan hops hold by 6.1 ps or more
+     - ``make eco1-scan-check``, ``make eco1-scan-crossings``
+   * - Hand-off views
+     - rebuilt views equal to the committed ones, models within 1 ps of the tile
+     - ``rebuilt`` 6 of 6, every model within 0.00 ps, constraints within 0.1 ps
+     - ``make eco1-handoff``, sign-off
+   * - Sign-off, and sign-off for release
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 30 passed; ``--release`` on the same database **SIGNOFF PASS**, 31 passed, ``record`` included
+     - sign-off
+   * - One ``make signoff`` from a clean clone, both releases
+     - SIGNOFF PASS for each, exit status 0
+     - **SIGNOFF PASS** for both (29 and 30 passed), exit status 0, at 5d23f44 (3 h 33 min)
+     - 
 
 Release 1.2 (f852058)
 ---------------------
