@@ -131,6 +131,16 @@ Release 1.3
 
 M1.S.4-5 had 4 markers in 4 windows and was accepted by its written reason, as on release 1.2.
 
+Release 1.4
+-----------
+
+``make eco2-drc-full`` on the ECO database of the run at 9169fe6, against the rules that release 1.4's record run counted as stock, gave::
+
+   markers: 212071 in 18 rules over 338 windows; stock rules from the sign-off record run: 17
+   DRC FULL PASS: 338 of 338 windows, no rule beyond a stock block's (1 rule not run)
+
+M1.S.4-5 kept its 4 markers in 4 windows, accepted by the same reason.
+
 What was not checked
 --------------------
 

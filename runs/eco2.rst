@@ -108,10 +108,17 @@ After ``make eco2-handoff`` and the copy of its models into ``handoff/release_1_
 
 ``make eco2-checks`` passed on the same database: clock layers 101 of 101, clock skew 39.9 ps at SS and 29.5 ps at FF, SLVT 2.6% of 84,074 cells, pin order as in ``handoff/pea_tile.pins.csv``, scan hops hold by 6.1 ps or more, and SCAN PASS with 16 chains of 421 to 430 flops. The hand-off check timed the standalone constraints within 0.1 ps of the mode files, and every Liberty model lies within 0.00 ps of the tile.
 
+``signoff run signoff/pea_tile_eco2.toml --release`` on the same database, with its own output folder, ended ``SIGNOFF PASS pea_tile_eco2: 31 passed``, ``record`` included (19 of 19 figures within their bands of the rows just written). ``make eco2-drc-full`` ran the flow's deck on all 338 windows of the GDS::
+
+    markers: 212071 in 18 rules over 338 windows; stock rules from the sign-off record run: 17
+      M1.S.4-5                     4 markers in   4 windows  accepted
+    DRC FULL PASS: 338 of 338 windows, no rule beyond a stock block's (1 rule not run)
+
+The four M1.S.4-5 markers are release 1.3's, and ACTIVE.LUP.1 was not run, as on the earlier releases (``runs/drc_full.rst``).
+
 Not run or left open
 --------------------
 
-- The whole-die DRC (``make eco2-drc-full``) has not run on release 1.4's GDS. The six new cells lie in free sites, and sign-off's DRC windows and LVS cover the die's sample.
 - No ``make signoff`` from a clean clone has rebuilt releases 1.2, 1.3 and 1.4 in one call.
 - The picture of the new cells is not kept: at the die's scale the six cells do not show.
 - ``eco/eco2/insert.tcl`` repeats the routing part of release 1.3's insertion script, and ``eco/eco2/bench_on_release.sh`` the bench build of release 1.3's, since release 1.3's insertion and bench scripts were left as they are, so that its database is rebuilt by the same commands.

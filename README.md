@@ -29,10 +29,10 @@ These are release 1.4's figures. The ECO stages ran by make at 9169fe6 on a buil
 | Static IR drop at SS | at most 2.5% per rail | 1.90% (12.0 mV) | sign-off |
 | Power at SS on the workload | reported | 63.66 mW | sign-off |
 | Routing | 0 router markers, no open net | 0 markers, 0 opens, 517.7 mm of wire | sign-off |
-| DRC and LVS | no class of error beyond a stock block's | sign-off DRC on its 68 windows and LVS passed; DRC_FULL_1_4 | sign-off, `make eco2-drc-full` |
+| DRC and LVS | no class of error beyond a stock block's | sign-off DRC on its 68 windows and LVS passed; whole die DRC FULL PASS on 338 of 338 windows, M1.S.4-5 (4 markers) accepted by its written reason and ACTIVE.LUP.1 not run | sign-off, `make eco2-drc-full` |
 | Scan | chains flushed on the final netlist | 16 chains of 421 to 430 flops, SCAN PASS, scan hops hold by 6.1 ps or more | `make eco2-scan-check`, `make eco2-scan-crossings` |
 | Hand-off views | rebuilt views equal to the committed ones, models within 1 ps of the tile | `rebuilt` 6 of 6, every model within 0.00 ps, constraints within 0.1 ps | `make eco2-handoff`, sign-off |
-| Sign-off, and sign-off for release | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed; RELEASE_1_4 | sign-off |
+| Sign-off, and sign-off for release | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed; `--release` on the same database **SIGNOFF PASS**, 31 passed, `record` included | sign-off |
 | One `make signoff` from a clean clone, releases 1.2, 1.3 and 1.4 | SIGNOFF PASS for each, exit status 0 | **not yet run**; at 5d23f44, before release 1.4, it passed for releases 1.2 and 1.3 (exit status 0, 3 h 33 min) | |
 
 ## Releases
