@@ -36,7 +36,7 @@ All functional ports are sampled or driven on the rising edge of ``clk``, except
      - ``pix_ready``
      - out
      - clk
-     - The loader accepts a word in this cycle (registered)
+     - The loader accepts a word in this cycle (from registers alone in functional mode)
    * - East
      - ``res_data[127:0]``
      - out
