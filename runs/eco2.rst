@@ -120,6 +120,7 @@ Not run or left open
 --------------------
 
 - No ``make signoff`` from a clean clone has rebuilt releases 1.2, 1.3 and 1.4 in one call.
+- The manifest in ``handoff/release_1_4/`` was written at 9169fe6 from a working tree with uncommitted document changes, which its header says. The clean-clone run will renew it.
 - The picture of the new cells is not kept: at the die's scale the six cells do not show.
 - ``eco/eco2/insert.tcl`` repeats the routing part of release 1.3's insertion script, and ``eco/eco2/bench_on_release.sh`` the bench build of release 1.3's, since release 1.3's insertion and bench scripts were left as they are, so that its database is rebuilt by the same commands.
 - The eight-column run of the new test was made outside sign-off, on generated cases and an RTL copy with that default, and is not repeated by CI.
