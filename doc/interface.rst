@@ -120,9 +120,9 @@ Image strip and loading
 
 The tile holds a strip of 512 pixels by 32 rows. Strip row ``y`` holds image row ``Y`` where ``y = Y mod 32``, so the strip rolls down the image. The strip is handed over in four row groups of eight rows. Group ``g`` holds strip rows ``8g`` to ``8g + 7``, and has a full flag.
 
-The loader fills the groups in the order 0, 1, 2, 3, 0 and so on, starting at group 0 after a core reset. A group takes exactly 512 pixel words and 64 ROI words, in any interleaving. Pixel words arrive in raster order (row 0 of the group first, 64 words a row, west to east), and so do ROI words (8 words a row). When the last of the 576 words is accepted, the loader moves to the next group. It waits there, with ``pix_ready`` low, until that group's full flag is clear. The full flag of the completed group is set when its last word has been written into its bank. That is normally the clk edge after the one at which the word was accepted. It is later only when that word, or the word ahead of it in the loader's two-word buffer, waits for free bank cycles, by at most 16 cycles when the last word is a pixel word and 19 when it is an ROI word.
+The loader fills the groups in the order 0, 1, 2, 3, 0 and so on, starting at group 0 after a core reset. A group takes exactly 512 pixel words and 64 ROI words, in any interleaving. Pixel words arrive in raster order (row 0 of the group first, 64 words a row, west to east), and so do ROI words (8 words a row). When the last of the 576 words is accepted, the loader moves to the next group. It waits there, with ``pix_ready`` low, until that group's full flag is clear. The full flag of the completed group is set when its last word has been written into its bank. That is normally the clk edge after the one at which the word was accepted. It is later only when that word, or the word ahead of it in the loader's two-word buffer, waits for free bank cycles, by at most 16 cycles when the last word is a pixel word and 19 when it is an ROI word. Both figures come from the ROI fetch, which reads its bank in up to 16 cycles in a row at the start of a band with ``mask_en``, and not from the waits behind pixel words: a last pixel word can wait behind an ROI word that waits through all 16, and a last ROI word can wait through all 16 behind a pixel word that waits through 3 reads of its bank at the end of the band before.
 
-A transfer takes place in a cycle in which ``pix_valid`` and ``pix_ready`` are both high. ``pix_valid`` may fall without a transfer. ``pix_ready`` is the loader's ready register gated with the synchronized core reset, so in functional mode it does not depend combinationally on any input. It is low while the loader's buffer holds two words and the older one waits for free bank cycles, for at most 6 cycles at a time behind a pixel word and 16 behind an ROI word. It is also low during a core reset, at the edges given in `Clocks and resets`_. A pixel word that arrives after the group already has 512, or an ROI word after 64, is dropped and sets ``load_error``.
+A transfer takes place in a cycle in which ``pix_valid`` and ``pix_ready`` are both high. ``pix_valid`` may fall without a transfer. ``pix_ready`` is the loader's ready register gated with the synchronized core reset, so in functional mode it does not depend combinationally on any input. It is low while the loader's buffer holds two words and the older one waits for free bank cycles, for at most 6 cycles at a time behind a pixel word with six or seven columns and 8 with eight columns, and 16 behind an ROI word. It is also low during a core reset, at the edges given in `Clocks and resets`_. A pixel word that arrives after the group already has 512, or an ROI word after 64, is dropped and sets ``load_error``.
 
 The ROI bit of a pixel is 1 where the pixel lies inside the region of interest.
 

@@ -151,7 +151,7 @@ A row that spans two words takes two reads of one bank. The sequencer puts a fet
 
 One cycle after the read, each bank word comes from the macro if the bank was read and from the cache otherwise. For a horizontal move the feed takes byte ``x mod 8`` of every bank word and rotates the eight bytes by ``wy mod 8`` into row order. For a vertical move it takes the row's bytes from byte ``wx mod 8`` on, from the lower word (the cache, for a two-word row) and then from the upper word. The result goes into the 64-bit edge register beside the array, and the window shifts it in one cycle later.
 
-For example, with eight columns and the window at ``wx = 21``, an east move to ``wx = 22`` needs column 29, which is byte 5 of word 3 in every bank. The banks have held word 3 since the move to ``wx = 17`` brought in column 24, so no bank is read. The next read comes with the move to ``wx = 25`` (column 32, word 4). A bank is therefore read at most once in eight horizontal moves, and the loader gets the other cycles.
+For example, with eight columns and the window at ``wx = 21``, an east move to ``wx = 22`` needs column 29, which is byte 5 of word 3 in every bank. The banks have held word 3 since the move to ``wx = 17`` brought in column 24, so no bank is read. The next read comes with the move to ``wx = 25`` (column 32, word 4). Moves in one direction therefore read a bank at most once in eight. Moves after a turn can read every bank in each cycle: the first horizontal move of a kernel row needs the column on the other side of the window, which with eight columns always lies in another word, and the next move misses again where it crosses a word boundary. At the end of a tile of a 3 x 4 kernel with eight columns and ``x mod 8 = 7``, the two moves of each of the last two kernel rows and the first two transfer moves miss in all eight banks. Every bank is then read in six of eight cycles in a row, and the bank of the last kernel row, which the fetch step and the vertical move between those rows read, in all eight. That is the longest run of reads of one bank with eight columns. With six or seven columns the longest is 6, for example where a band of 2 x 2 tiles ends and the next band follows at once with ``x0 mod 8 = 7``, so that its first two preload moves read every bank. The loader gets the other cycles, and the tile interface (section Image strip and loading) gives the waits that follow.
 
 The first preload move of every band misses in all eight banks, which clears the caches. A released group can be refilled with new rows at the same addresses, so a word from an earlier band is never used.
 
