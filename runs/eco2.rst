@@ -116,11 +116,26 @@ After ``make eco2-handoff`` and the copy of its models into ``handoff/release_1_
 
 The four M1.S.4-5 markers are release 1.3's, and ACTIVE.LUP.1 was not run, as on the earlier releases (``runs/drc_full.rst``).
 
+The clean-clone run at 5a48859
+------------------------------
+
+Commit 5a48859 was cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder on a newly set-up machine, and ``make signoff`` ran once, with no other make call before it and no file of the clone changed while it ran. It started at 02:43 on 2026-12-24 and ended at 07:55 (5 h 12 min) with exit status 2, so it does not release release 1.4.
+
+- Release 1.2 was rebuilt with the same ``final.odb`` as its release run (sha1 72781f6e…), and its sign-off ended ``SIGNOFF PASS pea_tile: 29 passed``. Its own scripts passed.
+- Release 1.3 was rebuilt with the same ``final.odb`` as its release run (md5 006a432c…), and its sign-off ended ``SIGNOFF PASS pea_tile_eco1: 30 passed``. ``make eco1-checks`` passed.
+- Release 1.4's ECO stages rebuilt the same ``final.odb`` as the ECO run at 9169fe6 (md5 aa322d70…), its hand-off passed its model check (every model within 0.00 ps), and ``make eco2-checks`` passed (clock layers 101 of 101, skew 39.9 ps at SS and 29.5 ps at FF, SLVT 2.6% of 84,074 cells, pin order, scan hops hold by 6.1 ps or more, SCAN PASS with 16 chains of 421 to 430 flops).
+- Release 1.4's sign-off failed::
+
+    SIGNOFF FAIL pea_tile_eco2 (not signed off): 18 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, goals
+
+  Every failed group stopped on a missing file: the patched sources (``build/eco2/src/``) and their synthesis (``build/eco2/synth/1_synth.v``). ``make eco2-signoff`` did not depend on them, since the ECO's own stages insert hand-placed cells and never read them. In the ECO run at 9169fe6 they were left in the build folder by earlier calls of ``make eco2-sources`` and ``make eco2-synth``, so the fault did not show there. ``eco2-signoff`` now depends on the synthesis, which depends on the sources.
+
+The three ``--record`` runs left ``runs/signoff.csv`` as committed. The manifest in ``handoff/release_1_4/`` is this run's: its views were built from the committed tree, and the earlier one was written from a working tree with uncommitted document changes. The SPEF and GDS files differ from the earlier run's only in their headers' dates.
+
 Not run or left open
 --------------------
 
-- No ``make signoff`` from a clean clone has rebuilt releases 1.2, 1.3 and 1.4 in one call.
-- The manifest in ``handoff/release_1_4/`` was written at 9169fe6 from a working tree with uncommitted document changes, which its header says. The clean-clone run will renew it.
+- No ``make signoff`` from a clean clone has passed for releases 1.2, 1.3 and 1.4 in one call. The run at 5a48859 passed for releases 1.2 and 1.3 and failed release 1.4's sign-off on a missing make dependency, which is fixed but has not had its own clean-clone run.
 - The picture of the new cells is not kept: at the die's scale the six cells do not show.
 - ``eco/eco2/insert.tcl`` repeats the routing part of release 1.3's insertion script, and ``eco/eco2/bench_on_release.sh`` the bench build of release 1.3's, since release 1.3's insertion and bench scripts were left as they are, so that its database is rebuilt by the same commands.
 - The eight-column run of the new test was made outside sign-off, on generated cases and an RTL copy with that default, and is not repeated by CI.

@@ -485,3 +485,12 @@ The pictures ``routed_layout.png``, ``clock_layout.png``, ``clock_tree.png`` and
      - 0 markers, 0 open
      - 6 cells added, 0 removed, 0 resized, 0 moved
      - eco2.rst
+   * - 5a48859 one ``make signoff`` from a clean clone, releases 1.2, 1.3 and 1.4 in one call
+     - releases 1.2 and 1.3 rebuilt and signed off (SIGNOFF PASS, 29 and 30 passed), release 1.4 rebuilt and ``make eco2-checks`` passed; release 1.4's sign-off SIGNOFF FAIL (12 groups without the patched sources and their synthesis, which make did not build); exit status 2 in 5 h 12 min; all three final databases the same bytes as before
+     - +5.1 (release 1.4, ECO run)
+     - 0.0
+     - 6.1 (FF)
+     - not read
+     - 0 markers, 0 open
+     - 6 cells added, 0 removed, 0 resized, 0 moved
+     - eco2.rst

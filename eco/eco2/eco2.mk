@@ -121,7 +121,8 @@ eco2-handoff: $(ECO2_FLOW)/final.gds
 	  HANDOFF_DB=$(ECO2_FLOW)/final.odb HANDOFF_NETLIST=$(ECO2_FLOW)/final.v HANDOFF_GDS=$(ECO2_FLOW)/final.gds
 
 # Sign-off of release 1.4, after release 1.3's; it compares the committed views with those just built.
-eco2-signoff: eco2-handoff
+# It reads the patched sources and their synthesis, which the ECO's own stages do not need.
+eco2-signoff: eco2-handoff $(ECO2)/synth/1_synth.v
 	mkdir -p build/signoff
 	signoff run signoff/pea_tile_eco2.toml --record --out build/signoff/pea_tile_eco2 > build/signoff/pea_tile_eco2.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff/pea_tile_eco2.log; exit $$status
