@@ -130,6 +130,8 @@ Commit 5a48859 was cloned into a new folder beside the locked limits, ``build/``
 
   Every failed group stopped on a missing file: the patched sources (``build/eco2/src/``) and their synthesis (``build/eco2/synth/1_synth.v``). ``make eco2-signoff`` did not depend on them, since the ECO's own stages insert hand-placed cells and never read them. In the ECO run at 9169fe6 they were left in the build folder by earlier calls of ``make eco2-sources`` and ``make eco2-synth``, so the fault did not show there. ``eco2-signoff`` now depends on the synthesis, which depends on the sources.
 
+  With that change copied into the same clone, one ``make eco2-signoff`` (07:59 to 08:31) built the sources and the synthesis, left every ECO stage as it was, and ended ``SIGNOFF PASS pea_tile_eco2: 30 passed``, with ``runs/signoff.csv`` unchanged. That run was not from a clean clone, so it releases nothing.
+
 The three ``--record`` runs left ``runs/signoff.csv`` as committed. The manifest in ``handoff/release_1_4/`` is this run's: its views were built from the committed tree, and the earlier one was written from a working tree with uncommitted document changes. The SPEF and GDS files differ from the earlier run's only in their headers' dates.
 
 Not run or left open

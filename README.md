@@ -33,7 +33,7 @@ These are release 1.4's figures. The ECO stages ran by make at 9169fe6 on a buil
 | Scan | chains flushed on the final netlist | 16 chains of 421 to 430 flops, SCAN PASS, scan hops hold by 6.1 ps or more | `make eco2-scan-check`, `make eco2-scan-crossings` |
 | Hand-off views | rebuilt views equal to the committed ones, models within 1 ps of the tile | `rebuilt` 6 of 6, every model within 0.00 ps, constraints within 0.1 ps | `make eco2-handoff`, sign-off |
 | Sign-off, and sign-off for release | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed; `--release` on the same database **SIGNOFF PASS**, 31 passed, `record` included | sign-off |
-| One `make signoff` from a clean clone, releases 1.2, 1.3 and 1.4 | SIGNOFF PASS for each, exit status 0 | **missed** at 5a48859 (exit status 2, 5 h 12 min): releases 1.2 and 1.3 SIGNOFF PASS (29 and 30 passed) with the same databases as their release runs, release 1.4 rebuilt with the same database and its own checks passed, but its sign-off failed, since `make eco2-signoff` did not build the patched sources and their synthesis that it reads (fixed since, not yet rerun from a clean clone) | `make signoff`, run record Release 1.4 ECO |
+| One `make signoff` from a clean clone, releases 1.2, 1.3 and 1.4 | SIGNOFF PASS for each, exit status 0 | **missed** at 5a48859 (exit status 2, 5 h 12 min): releases 1.2 and 1.3 SIGNOFF PASS (29 and 30 passed) with the same databases as their release runs, release 1.4 rebuilt with the same database and its own checks passed, but its sign-off failed, since `make eco2-signoff` did not build the patched sources and their synthesis that it reads (fixed since; `make eco2-signoff` with the fix in the same clone then gave SIGNOFF PASS, 30 passed; not yet rerun from a clean clone) | `make signoff`, run record Release 1.4 ECO |
 
 ## Releases
 
