@@ -36,12 +36,13 @@ $(FLOW)/global_route.odb: $(FLOW)/global_route.sum
 global_route: $(FLOW)/global_route.odb
 
 # The clock nets above the leaf level first, in two batches and a third for the nets that strayed
-# below the clock layers, then every other net around them
+# below the clock layers, then every other net around them. The first batch writes the global
+# route's guides, which the clock reroute and the ECOs read.
 $(FLOW)/route.sum: $(FLOW)/global_route.odb flow/clock_route.tcl flow/route.tcl flow/wires.tcl flow/via_keepouts.tcl flow/clock_nets.tcl \
   constraints/grade.tcl flow/kit.tcl FORCE
 	$(checksum)
 
-$(FLOW)/route.odb: $(FLOW)/route.sum
+$(FLOW)/route.odb $(FLOW)/tmp/global_route.guide &: $(FLOW)/route.sum
 	@mkdir -p $(FLOW)/tmp
 	for batch in 0 1 2; do \
 	  input=$$([ $$batch = 0 ] && echo $(FLOW)/global_route.odb || echo $(FLOW)/clock_route_$$((batch - 1)).odb); \
@@ -61,7 +62,7 @@ $(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/extract.tcl flow/eco.tcl flow/via
   flow/kit.tcl FORCE
 	$(checksum)
 
-$(FLOW)/eco.odb: $(FLOW)/eco.sum
+$(FLOW)/eco.odb $(FLOW)/tmp/route.spef &: $(FLOW)/eco.sum
 	STAGE=route $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
 	ECO_ROUND=1 $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_1.log 2>&1 || { tail -20 $(LOGS)/eco_1.log; exit 1; }
 	grep -h "^round\|^eco" $(LOGS)/eco_1.log
@@ -75,20 +76,20 @@ eco: $(FLOW)/eco.odb
 # The router's violations in each rerouted net's region may not grow (each count in a session of
 # its own).
 REROUTE_REGIONS := $(FLOW)/reports/clock_reroute_regions.txt
-$(FLOW)/clock_reroute.sum: $(FLOW)/eco.odb flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/extract.tcl flow/wires.tcl \
+$(FLOW)/clock_reroute.sum: $(FLOW)/eco.odb $(FLOW)/tmp/global_route.guide flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/extract.tcl flow/wires.tcl \
   flow/via_keepouts.tcl flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
 	$(checksum)
 
-$(FLOW)/clock_reroute.odb: $(FLOW)/clock_reroute.sum
+$(FLOW)/clock_reroute.odb $(FLOW)/tmp/clock_reroute.spef &: $(FLOW)/clock_reroute.sum
 	@mkdir -p $(FLOW)/reports
-	INPUT=$(FLOW)/eco.odb OUTPUT=$@ GUIDES=$(FLOW)/tmp/global_route.guide REGIONS=$(REROUTE_REGIONS) \
+	INPUT=$(FLOW)/eco.odb OUTPUT=$(FLOW)/clock_reroute.odb GUIDES=$(FLOW)/tmp/global_route.guide REGIONS=$(REROUTE_REGIONS) \
 	  $(STAGE_TIME) $(OPENROAD) flow/clock_reroute.tcl > $(LOGS)/clock_reroute.log 2>&1 || { tail -20 $(LOGS)/clock_reroute.log; exit 1; }
 	grep -h "^clock reroute" $(LOGS)/clock_reroute.log
 	TAG=before DATABASE=$(FLOW)/eco.odb REGIONS=$(REROUTE_REGIONS) $(OPENROAD) flow/clock_reroute_check.tcl \
-	  > $(LOGS)/clock_reroute_before.log 2>&1 || { tail -20 $(LOGS)/clock_reroute_before.log; rm -f $@; exit 1; }
+	  > $(LOGS)/clock_reroute_before.log 2>&1 || { tail -20 $(LOGS)/clock_reroute_before.log; rm -f $(FLOW)/clock_reroute.odb; exit 1; }
 	grep -h "^clock reroute check" $(LOGS)/clock_reroute_before.log | tee $(FLOW)/reports/clock_reroute_before.txt
-	TAG=after DATABASE=$@ REGIONS=$(REROUTE_REGIONS) BEFORE=$(FLOW)/reports/clock_reroute_before.txt $(OPENROAD) \
-	  flow/clock_reroute_check.tcl > $(LOGS)/clock_reroute_after.log 2>&1 || { tail -20 $(LOGS)/clock_reroute_after.log; rm -f $@; exit 1; }
+	TAG=after DATABASE=$(FLOW)/clock_reroute.odb REGIONS=$(REROUTE_REGIONS) BEFORE=$(FLOW)/reports/clock_reroute_before.txt $(OPENROAD) \
+	  flow/clock_reroute_check.tcl > $(LOGS)/clock_reroute_after.log 2>&1 || { tail -20 $(LOGS)/clock_reroute_after.log; rm -f $(FLOW)/clock_reroute.odb; exit 1; }
 	grep -h "^clock reroute check" $(LOGS)/clock_reroute_after.log
 	STAGE=clock_reroute $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_clock_reroute.log 2>&1 || \
 	  { tail -20 $(LOGS)/extract_clock_reroute.log; exit 1; }
@@ -96,7 +97,7 @@ $(FLOW)/clock_reroute.odb: $(FLOW)/clock_reroute.sum
 clock_reroute: $(FLOW)/clock_reroute.odb
 
 # Threshold-voltage recovery on the routed database: cells one flavour slower where timing allows
-$(FLOW)/vt_recover.sum: $(FLOW)/clock_reroute.odb $(SDC) flow/vt_recover.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
+$(FLOW)/vt_recover.sum: $(FLOW)/clock_reroute.odb $(FLOW)/tmp/clock_reroute.spef $(SDC) flow/vt_recover.tcl flow/clock_nets.tcl flow/kit.tcl FORCE
 	$(checksum)
 
 $(FLOW)/vt_recover.odb: $(FLOW)/vt_recover.sum
@@ -146,8 +147,13 @@ scan-crossings: $(FLOW)/final.odb
 	grep -h "^scan crossings" $(LOGS)/scan_crossings.log
 
 # Power by group at SS on the workload activity of the sign-off record run, and leakage at SS, TT
-# and FF; runs after make signoff
-power-split: $(FLOW)/final.odb
+# and FF; runs after make signoff, whose record run writes the activity
+SIGNOFF_ACTIVITY := build/signoff/pea_tile/activity/activity.tcl
+
+$(SIGNOFF_ACTIVITY):
+	@echo "$@ is missing: the record run of make signoff writes it"; exit 1
+
+power-split: $(FLOW)/final.odb $(FLOW)/tmp/clock_reroute.spef $(SIGNOFF_ACTIVITY)
 	$(OPENROAD) scripts/power_split.tcl > $(LOGS)/power_split.log 2>&1 || { tail -3 $(LOGS)/power_split.log; exit 1; }
 	grep -h "^power split" $(LOGS)/power_split.log
 

@@ -61,8 +61,8 @@ $(HANDOFF)/pea_tile.pins.csv: $(HANDOFF_DB) scripts/pin_order.tcl
 	grep -h "^pin order" $(HANDOFF_WORK)/pin_order.log
 
 # Liberty models, one session each (VIEW is MODE_CORNER, with ss or ff)
-$(HANDOFF)/pea_tile_%.lib: $(HANDOFF_DB) $(HANDOFF_PARASITICS) $(wildcard constraints/*.sdc) scripts/handoff_model.tcl \
-  scripts/boundary_timing.tcl flow/kit.tcl
+$(HANDOFF)/pea_tile_%.lib: $(HANDOFF_DB) $(HANDOFF_PARASITICS) $(wildcard constraints/*.sdc) $(GRADE_SETUP) \
+  scripts/handoff_model.tcl scripts/boundary_timing.tcl flow/kit.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	view=$*; corner=$${view##*_}; \
 	MODE=$${view%_*} CORNER=$$([ $$corner = ss ] && echo slow || echo fast) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_PARASITICS) \
@@ -99,9 +99,8 @@ handoff-model-negative: $(HANDOFF)/pea_tile_func_aged_ss.lib $(HANDOFF_NETLIST) 
 handoff-views: $(HANDOFF_VIEWS)
 
 # The whole hand-off: views and their check, the standalone constraints on the same database and
-# parasitics and their check, the grade set-up, then the manifest
+# parasitics and their check (handoff-check writes them first), the grade set-up, then the manifest
 handoff: handoff-views handoff-model-check
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_PARASITICS)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_PARASITICS)
 	missing=0; \
 	for file in $(HANDOFF_SDC_FILES) $(GRADE_SETUP); do \

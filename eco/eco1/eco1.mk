@@ -45,8 +45,8 @@ $(ECO1_FLOW)/cone_patch.txt: $(ECO1_FLOW)/cone.sum
 	  --nets $(ECO1_FLOW)/start_nets.txt --liberty $(ECO1_LIBERTY) --output $@ | tee $(ECO1_LOGS)/cone_patch.log
 
 # Insertion, legalization and routing of the changed nets
-$(ECO1_FLOW)/insert.sum: $(ECO1_FLOW)/cone_patch.txt $(FLOW)/final.odb eco/eco1/insert.tcl flow/kit.tcl \
-  flow/via_keepouts.tcl FORCE
+$(ECO1_FLOW)/insert.sum: $(ECO1_FLOW)/cone_patch.txt $(FLOW)/final.odb $(FLOW)/tmp/global_route.guide eco/eco1/insert.tcl \
+  flow/kit.tcl flow/via_keepouts.tcl FORCE
 	$(checksum)
 
 $(ECO1_FLOW)/route.odb: $(ECO1_FLOW)/insert.sum
@@ -56,14 +56,15 @@ $(ECO1_FLOW)/route.odb: $(ECO1_FLOW)/insert.sum
 
 # Timing repair in rounds, each on the extraction of the round before. Each round first judges its
 # input (setup, hold, slew and route clean) in a session of its own, and stops when it closes or
-# when ECO1_ROUNDS rounds have run; that input goes on, and sign-off judges it either way.
+# when ECO1_ROUNDS rounds have run; that input goes on, and sign-off judges it either way. Its
+# global route's guides go on too, for release 1.4's insertion.
 ECO1_ROUNDS := 4
 
-$(ECO1_FLOW)/repair.sum: $(ECO1_FLOW)/route.odb $(SDC) eco/eco1/round.sdc eco/eco1/repair.tcl eco/eco1/unrouted.tcl flow/kit.tcl flow/clock_nets.tcl \
-  flow/via_keepouts.tcl FORCE
+$(ECO1_FLOW)/repair.sum: $(ECO1_FLOW)/route.odb $(SDC) constraints/grade.tcl eco/eco1/round.sdc eco/eco1/repair.tcl \
+  eco/eco1/unrouted.tcl flow/kit.tcl flow/clock_nets.tcl flow/via_keepouts.tcl FORCE
 	$(checksum)
 
-$(ECO1_FLOW)/repair.odb: $(ECO1_FLOW)/repair.sum
+$(ECO1_FLOW)/repair.odb $(ECO1_FLOW)/tmp/repair.guide &: $(ECO1_FLOW)/repair.sum
 	rm -f $(ECO1_FLOW)/repair_*.odb $(ECO1_FLOW)/reports/repair_* $(ECO1_FLOW)/tmp/repair_* $(ECO1_LOGS)/repair_*
 	round=1; input=route; \
 	while :; do \
@@ -73,7 +74,8 @@ $(ECO1_FLOW)/repair.odb: $(ECO1_FLOW)/repair.sum
 	  if grep -q "^ECO repair $$round: $$input \(closed\|open\)" $(ECO1_LOGS)/repair_$$round.log; then break; fi; \
 	  input=repair_$$round; round=$$((round + 1)); \
 	done; \
-	cp $(ECO1_FLOW)/$$input.odb $@
+	cp $(ECO1_FLOW)/$$input.odb $(ECO1_FLOW)/repair.odb; \
+	cp $(ECO1_FLOW)/tmp/$$input.guide $(ECO1_FLOW)/tmp/repair.guide
 
 # Clock nets that the routes moved below the clock layers, routed again alone by the flow's own
 # procedure. It writes its reports under build/flow/, so it runs from a folder whose build/flow is
@@ -81,7 +83,7 @@ $(ECO1_FLOW)/repair.odb: $(ECO1_FLOW)/repair.sum
 ECO1_ROOT := $(ECO1)/root
 ECO1_REGIONS := $(CURDIR)/$(ECO1_FLOW)/reports/clock_reroute_regions.txt
 
-$(ECO1_FLOW)/clock_reroute.sum: $(ECO1_FLOW)/repair.odb flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/wires.tcl \
+$(ECO1_FLOW)/clock_reroute.sum: $(ECO1_FLOW)/repair.odb $(FLOW)/tmp/global_route.guide flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/wires.tcl \
   flow/via_keepouts.tcl flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
 	$(checksum)
 
@@ -155,8 +157,9 @@ eco1-handoff: $(ECO1_FLOW)/final.gds
 	ECO_SDC=eco/eco1/round.sdc ECO_SDC_MODES="func func_aged" $(MAKE) --no-print-directory handoff HANDOFF=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_FLOW)/final.odb \
 	  HANDOFF_NETLIST=$(ECO1_FLOW)/final.v HANDOFF_GDS=$(ECO1_FLOW)/final.gds
 
-# Sign-off of release 1.3, after release 1.2's; it compares the committed views with those just built.
-eco1-signoff: eco1-handoff
+# Sign-off of release 1.3, after release 1.2's; it compares the committed views with those just built,
+# and reads the patched sources and their synthesis.
+eco1-signoff: eco1-handoff $(ECO1)/synth/1_synth.v
 	mkdir -p build/signoff
 	signoff run signoff/pea_tile_eco1.toml --record --out build/signoff/pea_tile_eco1 > build/signoff/pea_tile_eco1.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff/pea_tile_eco1.log; exit $$status

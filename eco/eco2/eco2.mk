@@ -35,19 +35,17 @@ eco2-synth: $(ECO2)/synth/1_synth.v
 
 # Insertion, legalization and routing of the changed nets. The global route starts from the guides
 # of the round that release 1.3's repair ended with.
-$(ECO2_FLOW)/insert.sum: $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/repair.odb eco/eco2/insert.tcl flow/kit.tcl flow/via_keepouts.tcl FORCE
+$(ECO2_FLOW)/insert.sum: $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/tmp/repair.guide eco/eco2/insert.tcl flow/kit.tcl flow/via_keepouts.tcl FORCE
 	$(checksum)
 
 $(ECO2_FLOW)/route.odb: $(ECO2_FLOW)/insert.sum
 	@mkdir -p $(ECO2_LOGS) $(ECO2_FLOW)/reports $(ECO2_FLOW)/tmp
-	last=$$(sed -n 's/^ECO repair [0-9]*: \([a-z_0-9]*\) \(closed\|open, and no round is left\)$$/\1/p' $(ECO1_LOGS)/repair_*.log); \
-	  [ -f "$(ECO1_FLOW)/tmp/$$last.guide" ] || { echo "eco2: no guide of release 1.3's last repair round ($$last)"; exit 1; }; \
-	  START_GUIDE=$(ECO1_FLOW)/tmp/$$last.guide $(ECO2_TIME) $(OPENROAD) eco/eco2/insert.tcl > $(ECO2_LOGS)/insert.log 2>&1 || \
+	START_GUIDE=$(ECO1_FLOW)/tmp/repair.guide $(ECO2_TIME) $(OPENROAD) eco/eco2/insert.tcl > $(ECO2_LOGS)/insert.log 2>&1 || \
 	  { tail -20 $(ECO2_LOGS)/insert.log; exit 1; }
 	grep -h "^ECO insert\|^ECO route" $(ECO2_LOGS)/insert.log
 
 # Timing repair in rounds, as in release 1.3
-$(ECO2_FLOW)/repair.sum: $(ECO2_FLOW)/route.odb $(SDC) eco/eco1/round.sdc eco/eco1/repair.tcl eco/eco1/unrouted.tcl flow/kit.tcl \
+$(ECO2_FLOW)/repair.sum: $(ECO2_FLOW)/route.odb $(SDC) constraints/grade.tcl eco/eco1/round.sdc eco/eco1/repair.tcl eco/eco1/unrouted.tcl flow/kit.tcl \
   flow/clock_nets.tcl flow/via_keepouts.tcl FORCE
 	$(checksum)
 
@@ -68,7 +66,7 @@ $(ECO2_FLOW)/repair.odb: $(ECO2_FLOW)/repair.sum
 ECO2_ROOT := $(ECO2)/root
 ECO2_REGIONS := $(CURDIR)/$(ECO2_FLOW)/reports/clock_reroute_regions.txt
 
-$(ECO2_FLOW)/clock_reroute.sum: $(ECO2_FLOW)/repair.odb flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/wires.tcl \
+$(ECO2_FLOW)/clock_reroute.sum: $(ECO2_FLOW)/repair.odb $(FLOW)/tmp/global_route.guide flow/clock_reroute.tcl flow/clock_reroute_check.tcl flow/wires.tcl \
   flow/via_keepouts.tcl flow/clock_nets.tcl constraints/grade.tcl flow/kit.tcl FORCE
 	$(checksum)
 
