@@ -304,7 +304,7 @@ The aging factor multiplies the late derate of every cell, clock buffers and gat
 
 A value can be set tighter before the constraints are read, for example ``set grade(clock_transition) 50`` in an integration script. The script stops with an error on any value that would loosen a bound: a late derate below 1.0 or below the sign-off OCV, an aging factor below 1.04, an early derate above 1.0 or above the sign-off OCV, a transition limit above the kit's or the grade's, and a clock layer range that reaches below M5 or above M7. ``make grade-negative`` feeds it fourteen such values and expects each refusal.
 
-For chip integration, ``make handoff-sdc`` writes one standalone SDC for each mode and corner (``build/handoff/sdc/pea_tile_func_aged_slow.sdc`` and so on) from the database and parasitics named by ``HANDOFF_ODB`` and ``HANDOFF_SPEF``, by default the final database and its routed SPEF. The mode files count the port budgets from the mean clock arrival at the registers, which a helper of the sign-off tool works out in the session. The standalone files carry that register's clock latency as a number in each port delay, together with the grade's derates, limits, case analysis and exceptions, so they need nothing but the kit's libraries. The latency differs between SS and FF, so each corner has a file of its own. ``make handoff-check`` times each file beside its mode file on the same database and requires the same worst setup and hold slack, and the same slack at every port, within 0.1 ps.
+For chip integration, ``make handoff-sdc`` writes one standalone SDC for each mode and corner (``build/handoff/sdc/pea_tile_func_aged_slow.sdc`` and so on) from the database and parasitics named by ``HANDOFF_ODB`` and ``HANDOFF_SPEF``, by default the final database and its routed SPEF. The mode files count the port budgets from the mean clock arrival at the registers, which a helper of the sign-off tool works out in the session. The standalone files carry that register's clock latency as a number in each port delay, together with the grade's derates, limits, case analysis and exceptions, so they need nothing but the kit's libraries. The latency differs between SS and FF, so each corner has a file of its own. ``make handoff-check`` writes the files again, then times each one beside its mode file on the same database and requires the same worst setup and hold slack, and the same slack at every port, within 0.1 ps.
 
 Size and column count
 ---------------------
