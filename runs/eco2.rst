@@ -134,10 +134,23 @@ Commit 5a48859 was cloned into a new folder beside the locked limits, ``build/``
 
 The three ``--record`` runs left ``runs/signoff.csv`` as committed. The manifest in ``handoff/release_1_4/`` is this run's: its views were built from the committed tree, and the earlier one was written from a working tree with uncommitted document changes. The SPEF and GDS files differ from the earlier run's only in their headers' dates.
 
+The clean-clone run at b837fac
+------------------------------
+
+Before this run, every recipe that ``make signoff`` reaches was read against the files that its scripts open, for a file read from the build folder that is neither a prerequisite nor made by that recipe, the cause of the failure at 5a48859. The record run's activity, which ``make power-split`` reads, had no rule; ``handoff-check`` read the standalone SDCs with no prerequisite on ``handoff-sdc``; the global route's guides and two extractions were side products of their stages; and release 1.4's insertion found the guides of release 1.3's last repair round by reading its logs. Each is now a prerequisite, or a target of the rule that writes it (b837fac). On the build folder of the run at 5a48859, the stages whose checksum lists changed ran again under the new rules, release 1.2 from the clock reroute and releases 1.3 and 1.4 from their insertions, and made the same ``final.odb`` files (sha1 72781f6e…, md5 006a432c… and aa322d70…). ``make power-split`` with the activity moved away stopped on its rule, naming the record run that writes it.
+
+Commit b837fac was then cloned into a new folder beside the locked limits, ``build/`` was linked to a new empty folder, and ``make signoff`` ran once, with no other make call before it and no file of the clone changed while it ran. It started at 09:39 on 2026-12-24 and ended at 14:46 (5 h 07 min) with exit status 0. The rebuild above (09:40 to 11:12) and one ``.ci/run`` of a0595b6 (11:45 to 11:53, passed in 466 s) shared the machine with it.
+
+- Release 1.2 was rebuilt with the same ``final.odb`` as its release run (sha1 72781f6e…), and its sign-off ended ``SIGNOFF PASS pea_tile: 29 passed``. Its own scripts passed, the power split included.
+- Release 1.3 was rebuilt with the same ``final.odb`` as its release run (md5 006a432c…), and its sign-off ended ``SIGNOFF PASS pea_tile_eco1: 30 passed``. ``make eco1-checks`` passed (clock layers 101 of 101, skew 39.9 ps at SS and 29.4 ps at FF, SLVT 2.6% of 84,068 cells, pin order, scan hops hold by 6.1 ps or more, SCAN PASS with 16 chains of 421 to 430 flops, and the repair's unrouted-net count refusing a removed wire).
+- Release 1.4 was rebuilt with the same ``final.odb`` as the ECO run at 9169fe6 (md5 aa322d70…), and its sign-off ended ``SIGNOFF PASS pea_tile_eco2: 30 passed``. ``make eco2-checks`` passed (clock layers 101 of 101, skew 39.9 ps at SS and 29.5 ps at FF, SLVT 2.6% of 84,074 cells, pin order, scan hops hold by 6.1 ps or more, SCAN PASS with 16 chains of 421 to 430 flops); its hand-off passed its model check (every model within 0.00 ps) and the standalone constraints timed within 0.1 ps of the mode files.
+
+The three ``--record`` runs left ``runs/signoff.csv`` as committed. The manifest in ``handoff/release_1_4/`` is this run's; its SPEF and GDS files differ from the run at 5a48859 only in their headers' dates. This run releases release 1.4 at b837fac.
+
 Not run or left open
 --------------------
 
-- No ``make signoff`` from a clean clone has passed for releases 1.2, 1.3 and 1.4 in one call. The run at 5a48859 passed for releases 1.2 and 1.3 and failed release 1.4's sign-off on a missing make dependency, which is fixed but has not had its own clean-clone run.
+- ``make drc-full``, ``make eco1-drc-full``, ``make eco2-drc-full``, ``make eco1-paths`` and ``make eco2-paths``, which ``make signoff`` does not reach, still read the record runs' output or the repair logs with no prerequisite on them.
 - The picture of the new cells is not kept: at the die's scale the six cells do not show.
 - ``eco/eco2/insert.tcl`` repeats the routing part of release 1.3's insertion script, and ``eco/eco2/bench_on_release.sh`` the bench build of release 1.3's, since release 1.3's insertion and bench scripts were left as they are, so that its database is rebuilt by the same commands.
 - The eight-column run of the new test was made outside sign-off, on generated cases and an RTL copy with that default, and is not repeated by CI.

@@ -494,3 +494,12 @@ The pictures ``routed_layout.png``, ``clock_layout.png``, ``clock_tree.png`` and
      - 0 markers, 0 open
      - 6 cells added, 0 removed, 0 resized, 0 moved
      - eco2.rst
+   * - b837fac one ``make signoff`` from a clean clone, releases 1.2, 1.3 and 1.4 in one call
+     - releases 1.2, 1.3 and 1.4 rebuilt and signed off (SIGNOFF PASS, 29, 30 and 30 passed), their own checks passed; exit status 0 in 5 h 07 min; all three final databases the same bytes as before
+     - +5.1 (release 1.4, ECO run)
+     - 0.0
+     - 6.1 (FF)
+     - not read
+     - 0 markers, 0 open
+     - 6 cells added, 0 removed, 0 resized, 0 moved
+     - eco2.rst

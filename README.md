@@ -33,7 +33,7 @@ These are release 1.4's figures. The ECO stages ran by make at 9169fe6 on a buil
 | Scan | chains flushed on the final netlist | 16 chains of 421 to 430 flops, SCAN PASS, scan hops hold by 6.1 ps or more | `make eco2-scan-check`, `make eco2-scan-crossings` |
 | Hand-off views | rebuilt views equal to the committed ones, models within 1 ps of the tile | `rebuilt` 6 of 6, every model within 0.00 ps, constraints within 0.1 ps | `make eco2-handoff`, sign-off |
 | Sign-off, and sign-off for release | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed; `--release` on the same database **SIGNOFF PASS**, 31 passed, `record` included | sign-off |
-| One `make signoff` from a clean clone, releases 1.2, 1.3 and 1.4 | SIGNOFF PASS for each, exit status 0 | **missed** at 5a48859 (exit status 2, 5 h 12 min): releases 1.2 and 1.3 SIGNOFF PASS (29 and 30 passed) with the same databases as their release runs, release 1.4 rebuilt with the same database and its own checks passed, but its sign-off failed, since `make eco2-signoff` did not build the patched sources and their synthesis that it reads (fixed since; `make eco2-signoff` with the fix in the same clone then gave SIGNOFF PASS, 30 passed; not yet rerun from a clean clone) | `make signoff`, run record Release 1.4 ECO |
+| One `make signoff` from a clean clone, releases 1.2, 1.3 and 1.4 | SIGNOFF PASS for each, exit status 0 | at b837fac: SIGNOFF PASS for releases 1.2, 1.3 and 1.4 (29, 30 and 30 passed), exit status 0 in 5 h 07 min, all three databases the same bytes as before | `make signoff`, run record Release 1.4 ECO |
 
 ## Releases
 
@@ -43,15 +43,14 @@ The repository carries no tags, so each release is named by its commit.
 - Release 1.1 is 8357209 (run record, One `make signoff` from a clean clone at release 1.1).
 - Release 1.2 is f852058 (run record, Clean-clone `make signoff` runs for release 1.2).
 - Release 1.3, the rounding ECO on release 1.2, is 5d23f44 (run record, Release 1.3 ECO: rounding to nearest, section The release run at 5d23f44). Its table moved to `runs/release_tables.rst`.
-- Release 1.4, the core-reset ECO on release 1.3, is signed off on the ECO run above but not yet released. The one `make signoff` from a clean clone, at 5a48859, rebuilt its database with the same bytes but failed its sign-off on a missing make dependency (run record, Release 1.4 ECO: pix_ready in the core reset, section The clean-clone run at 5a48859).
+- Release 1.4, the core-reset ECO on release 1.3, is b837fac (run record, Release 1.4 ECO: pix_ready in the core reset, section The clean-clone run at b837fac).
 
 ## What is closed and what is open
 
-Release 1.3 is released at 5d23f44: one `make signoff` from a clean clone on a new machine rebuilt release 1.2 and release 1.3 with the same databases as before and gave SIGNOFF PASS for both, exit status 0. Release 1.4 closes the core reset fault of `pix_ready`: in release 1.3 and earlier the port still showed the ready register in the first cycle of a core reset, so a word offered then was taken at edge 2, the edge that resets the loader, and lost. The mask is made as an ECO of six cells, since a trial with the mask in the RTL and a new run put the gate on the reset tree's seventh level, 165 ps over the port budget, and the locked bench is release 1.2's. The ECO closed on its routed insertion without a repair, and its sign-off passed all 30 groups.
+Release 1.4 is released at b837fac: one `make signoff` from a clean clone rebuilt releases 1.2, 1.3 and 1.4 with the same databases as before and gave SIGNOFF PASS for each, exit status 0. Release 1.4 closes the core reset fault of `pix_ready`: in release 1.3 and earlier the port still showed the ready register in the first cycle of a core reset, so a word offered then was taken at edge 2, the edge that resets the loader, and lost. The mask is made as an ECO of six cells, since a trial with the mask in the RTL and a new run put the gate on the reset tree's seventh level, 165 ps over the port budget, and the locked bench is release 1.2's. The ECO closed on its routed insertion without a repair, and its sign-off passed all 30 groups.
 
 These stay open:
 
-- Release 1.4's release commit is not yet named. Its one `make signoff` from a clean clone, at 5a48859, passed releases 1.2 and 1.3 and rebuilt release 1.4's database with the same bytes, but its sign-off failed in 12 groups on the patched sources and their synthesis, which `make eco2-signoff` did not build. The dependency is fixed, and a new clean-clone run is needed.
 - Clock skew at FF is 29.5 ps against the plan's 25 ps (39.9 ps at SS, within 40 ps). Four trials at the clock tree stage (`runs/clock_skew_trials.rst`) found one change, now in the flow. What limits it is the spread of wire and load on the second-level branch nets. Port registers sit within 17.5 ps of the mean, against the 50 ps limit that the targets come from.
 - With both corners in one session, hold checks between `clk` and `clk_ctrl` read 60 to 130 ps too pessimistic in the repair stage and the ECO, so some hold cells answer no real miss (design review, DR-21).
 - Five `scan_in` ports drive an HB4 directly, since the ports have no buffer of their own (design review, DR-23).
